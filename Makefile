@@ -55,5 +55,14 @@ signoff: signoff-run signoff-scripts
 signoff-run: synth gds
 	signoff run $(CONFIG) --out build/signoff/pxe
 
-signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report check-floorplan check-floorplan-fault
+signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report check-floorplan check-floorplan-fault \
+  check-power-sources check-power-sources-fault
 	$(MAKE) netsim $(routed_netsim)
+
+# the feed points of the IR check follow the routed straps
+.PHONY: check-power-sources check-power-sources-fault
+check-power-sources: $(PNR_RESULTS)/final.def
+	python3 scripts/power_sources.py --def $(PNR_RESULTS)/final.def --check
+
+check-power-sources-fault: $(PNR_RESULTS)/final.def
+	./tests/cases/power_sources_fault/run.sh $(PNR_RESULTS)/final.def

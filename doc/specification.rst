@@ -414,18 +414,18 @@ Floorplan
 Outline
 ^^^^^^^
 
-The core is sized around the macro stack, at an aspect ratio of 1.6:1 with the long side east-west. The plan sized it so that the standard cells, scan flops included and taps excluded, measured at global placement, fill 46% of the core area less the macro footprints. It assumed 450,000 um2 of cells (36,000 cells at 12.5 um2), which at 46% needs 978,300 um2, and with the eight macros (2,276,300 um2) gave a core of 2,282 x 1,426 um. The design came out at 21,600 cells and about 305,000 um2 at global placement, and the macro stack, not the cell area, sets the core. The project's floorplan script measures the utilization, because the sign-off figure counts the macros. The 46% is not met (signoff/pending).
+The starting utilization is counted as the floorplan command counts it: the area of the cells in the netlist as it enters the floorplan, the eight macros included and the flops not yet swapped for scan flops, over the core area. Taps, scan flops, repair buffers and the clock tree come on top. It is 46% at an aspect ratio of 1.6:1, with the long side east-west. The netlist holds 21,552 cells in 2,519,181 um2, of which the macros take 2,276,308 um2, so the core is 2,959.64 x 1,846.88 um (46.09%, aspect 1.603) and the die, with 10 um margins, is 2,980.13 x 1,870.08 um, or 5,573,082 um2 against the limit of 5,660,000 um2. The floorplan script prints these figures, and the project's floorplan check holds the starting utilization within 45.5% to 46.5% and the aspect within 1.58 to 1.62.
 
-The first global route on the planned outline overflowed by 65,887 tracks. The SRAM views block met1, met2 and nearly all of met3, so no horizontal wire crosses a macro, and every west-east net must pass the middle column through the two readback channels and the two strips. 829 nets crossed there. The router counted 822 met1 and met3 tracks in those 186.5 um of passage, 658 after its 20% reserve. The readback channels were therefore widened to 50 um and the strips to 130 um, which gives a core of 2,598 x 1,624 um and 15.7% utilization at placement. The run record "First routes" gives both routes. By the router's count about 235 um of passage would carry the 829 nets, so a core near 2,376 x 1,485 um might also route, but that outline is untried.
+The first plan counted the standard cells alone against the core less the macros. At 46% that outline is about 2,169 x 1,356 um, in which the macro stack leaves 26 um channels, and the larger planned core of 2,282 x 1,426 um already overflowed at global routing by 65,887 tracks, with 829 nets crossing the middle macro column (run record "First routes"). The widened core of the first layouts, 2,598 x 1,624 um, measured 15.7% by that count. Both earlier outlines stand in the run records.
 
 Macros
 ^^^^^^
 
 Each macro has port A on its lower long edge (data, mask, two address bits) and its left short edge (address, ``csb0``, ``web0``, ``clk0``). Port B is on its upper long edge (data, ``clk1``, two address bits), its right short edge and two address bits of the lower edge. Both long edges therefore need a channel, and no long edge can lie flush with the core edge.
 
-The macros stand in a north row, a south row and a central band. The north row is R0, so port A on its lower edge faces the band and port B faces the north readback channel. The south row is MX, so port A faces the band from below and port B faces the south readback channel. The script pair in the band is R0, with port A facing the south strip, where the sequencer sits, and port B facing the north strip.
+The core is wide enough for four macros a row (4 x 683.1 = 2,732.4 um of 2,959.6 um), so the macros stand in a north row and a south row of four, and the band between the rows holds all the logic with no macro in it. The north row is R0, so port A on its lower edge faces the band and port B faces the north readback channel. The south row is MX, so port A faces the band from above and port B faces the south readback channel. Port B serves only the readback of the registers unit.
 
-.. list-table:: Macro placement (lower left corners in die coordinates, as placed in the run record "First routes")
+.. list-table:: Macro placement (lower left corners in die coordinates, run record "Closure on the starting-utilization outline")
    :header-rows: 1
 
    * - Name
@@ -436,91 +436,131 @@ The macros stand in a north row, a south row and a central band. The north row i
    * - cap0
      - ``u_capture_lo_ram.u_macro_lo``
      - R0
-     - 147.20
-     - 1,178.16
+     - 33.58
+     - 1,385.16
    * - cap1
      - ``u_capture_lo_ram.u_macro_hi``
      - R0
-     - 967.38
-     - 1,178.16
+     - 776.94
+     - 1,385.16
    * - tmpl0
      - ``u_template_ram.u_macro_lo``
      - R0
-     - 1,788.02
-     - 1,178.16
-   * - scr0
-     - ``u_script_ram.u_macro_lo``
+     - 1,519.84
+     - 1,385.16
+   * - tmpl1
+     - ``u_template_ram.u_macro_hi``
      - R0
-     - 637.56
-     - 626.16
-   * - scr1
-     - ``u_script_ram.u_macro_hi``
-     - R0
-     - 1,457.74
-     - 626.16
+     - 2,263.20
+     - 1,385.16
    * - cap2
      - ``u_capture_hi_ram.u_macro_lo``
      - MX
-     - 147.20
-     - 74.16
+     - 33.58
+     - 67.26
    * - cap3
      - ``u_capture_hi_ram.u_macro_hi``
      - MX
-     - 967.38
-     - 74.16
-   * - tmpl1
-     - ``u_template_ram.u_macro_hi``
+     - 776.94
+     - 67.26
+   * - scr0
+     - ``u_script_ram.u_macro_lo``
      - MX
-     - 1,788.02
-     - 74.16
+     - 1,519.84
+     - 67.26
+   * - scr1
+     - ``u_script_ram.u_macro_hi``
+     - MX
+     - 2,263.20
+     - 67.26
 
-A row holds at most three macros, since four (2,732.4 um) exceed the width. The column through cap1, the script pair and cap3 stacks three macros and sets the height: 52.4 + 3 x 416.54 + 2 x 135.46 + 50.9 = 1,624 um, with the readback channels at the south and north core edges. Their widths differ by 1.5 um because each macro's top edge is placed 0.8 um above a multiple of 6.9 um, where the router reaches its pins. In each row the three macros leave 548.8 um, split into four gaps of 137.2 um, at both ends and between the macros. The script pair, with a gap of 137.2 um between its macros as in the rows, spans x = 637.6 to 2,140.8 um, and its centre lies 80 um east of the core's. The band between the rows is 687 um high. Every row in a channel or strip is at least 14 um tall, so it gets taps.
+The macros of a row stand 60 um apart, and the rest of the width, 23.62 um, is left at each end of the row. Each macro's top edge is placed 0.8 um above a multiple of 6.9 um, where the router reaches its pins, so the readback channels come out at 56.38 um (south) and 56.06 um (north) and the band at 901.36 um. Every row in a channel, gap or row end is at least 14 um long or tall, so it gets taps.
 
-Capture macros sit on the receive side and templates on the transmit side. The low half of each capture entry goes to the north row (cap0 and cap1) and the high half to the south row (cap2 and cap3). The template read flops sit right under the template pins, and ``pxe_tx`` lies between them and the east edge.
+The data flow sets the columns. The receive words enter at the west edge, and the capture unit writes both halves of an entry at once, so the capture macros take the two western columns of both rows (the low half north, the high half south). The transmit side takes the two eastern columns: the templates north, under which the transmit builder reads them in half a period, and the script south, beside the sequencer. The rule hits, the reply requests and the capture data then run from west to east through the band, and no west-east net has to pass a macro.
+
+Three rows, as in the first plan, would also fit the new outline, with strips of about 248 um above and below a middle row. That places a macro pair in the middle of the band and makes every west-east net pass it through the two strips and the two channels, 597 um of passage against the 901 um of free band of two rows, and it splits the logic on both sides of the pair. Two rows were chosen.
+
+Passages
+^^^^^^^^
+
+The SRAM views block met1, met2 and nearly all of met3, so wires pass a macro only on met4, between the power straps. The router's tracks in each passage, before its 20% reserve, are:
+
+.. list-table:: Passages and their traffic
+   :header-rows: 1
+
+   * - Passage
+     - Size (um)
+     - Tracks
+     - Traffic
+   * - Band, west to east
+     - 901 high
+     - 2,651 met1, 1,325 met3
+     - the 829 nets that crossed the middle column in run record "First routes", the rest of the logic
+   * - Gap between two macros of a row
+     - 60 wide
+     - 130 met2, about 60 met4 between straps
+     - the short-edge pins of both macros (about 20) and the port B data and addresses that turn into the band (up to 70)
+   * - Row end
+     - 23.6 wide
+     - 51 met2, about 20 met4
+     - the short-edge pins of one macro (about 10)
+   * - Readback channel
+     - 56 high
+     - 165 met1, 82 met3
+     - port B data and addresses of two neighbouring macros on their way to a gap (up to 70)
 
 Regions
 ^^^^^^^
 
-Logic is placed by region, and no region exceeds 65% at global placement. The project's floorplan script reports the density of each region at each placement. The regions are fences during placement only. The clock tree stage removes them, so that tree and repair buffers are placed next to their sinks.
+Logic is placed by region, and no region exceeds 65% at global placement. The regions are fences in the band during placement only: the clock tree stage removes them, so that tree and repair buffers are placed next to their sinks. Soft placement blockages over the readback channels, the gaps and the row ends keep global placement out of them, and the legalizer and the repair steps may still use them. The registers unit, with its clock gates and their branches, has one compact region in the middle of the band, and the ring node a region under the north centre gap, where the ring pins are.
 
-.. list-table:: Regions at global placement (run record "First routes")
+.. list-table:: Regions at global placement (run record "Closure on the starting-utilization outline")
    :header-rows: 1
 
    * - Region
-     - Row area (um2)
+     - Box
      - Logic
+     - Rows (um2)
      - Cells (um2)
      - Density
-   * - West band
-     - 415,653
+   * - Receive
+     - west core edge to the second column, the whole band
      - receive unit, matcher
-     - 179,567
-     - 43.2%
-   * - Strips, above, below and between the script macros
-     - 418,492
-     - capture and sequencer logic beside their macros' port A
-     - 55,303
-     - 13.2%
-   * - East band
-     - 309,502
+     - 671,527
+     - 170,577
+     - 25.4%
+   * - Capture
+     - second column to 150 um west of the centre, the whole band
+     - capture unit
+     - 492,315
+     - 35,291
+     - 7.2%
+   * - Registers
+     - 300 x 300 um at the centre of the band
+     - ``pxe_regs``
+     - 88,486
+     - 23,609
+     - 26.7%
+   * - Ring
+     - 200 x 110 um under the north centre gap
+     - ``pxe_ring``
+     - 20,708
+     - 5,401
+     - 26.1%
+   * - Transmit
+     - 150 um east of the centre to the east core edge, north half of the band
      - transmit builder
-     - 35,446
-     - 11.5%
-   * - Row gaps and readback channels
-     - 660,750
-     - ``pxe_regs``, ring node, cells of no other region
-     - 35,124
-     - 5.3%
+     - 581,749
+     - 32,113
+     - 5.5%
+   * - Sequencer
+     - 150 um east of the centre to the east core edge, south half of the band
+     - sequencer
+     - 582,093
+     - 10,750
+     - 1.8%
 
-The matcher's registers may spill from the west band into the strips when the band passes 60%, but at these widths the band holds the whole matcher, and nothing spills.
-
-Strip tracks
-^^^^^^^^^^^^
-
-Each strip and readback channel carries the west-east traffic past the middle column on met1 and met3, since the macros block both. Counted as the router counts them, every met1 track (pitch 0.34 um) and every met3 track (0.68 um), the 374 um of passage holds about 1,650 tracks, 1,320 after the router's 20% reserve, against the 829 nets that crossed the middle column at the first global route. Counting only half of met1, since the cells' pins and rails take the rest, gives about 1,090 tracks and 870 after the reserve.
-
-The plan's budget counted about 150 signals a strip: script data and addresses, template addresses, rule hits, and the register and readback buses. It left out the register unit's traffic, which is placed in the gaps and channels around the whole core and reaches every unit: the capture readback (128 bits), the script and template readback (64 bits each), the memory write data (64 bits), the counters' events and the control fields.
-
+Cells of no unit (the trigger logic, the reset synchronizers and the top level's glue) are placed freely. The placement density is 0.45: the descrambler's XOR trees and the rule compare logic have more pins a cell than the rest of the design, and at 0.6 their gcells passed the router's adjusted capacity.
 
 Pins
 ^^^^
@@ -535,25 +575,21 @@ Pins
    * - West
      - ``rx_valid``, ``rx_k``, ``rx_data``
      - 73
-     - along the west band, in lane order
+     - along the band, in lane order
    * - East
      - ``tx_valid``, ``tx_k``, ``tx_data``
      - 73
-     - along the east band, in lane order
+     - along the band, in lane order
    * - North
-     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``
-     - 20
-     - over the north row's gap east of centre
+     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - 22
+     - over the north row's centre gap
    * - South
-     - ``clk``, ``rst_n``
-     - 2
-     - over the south row's gap east of centre
-   * - South
-     - ``trig_in``, ``trig_out``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``, ``rst_n``, ``trig_in``, ``trig_out``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - 26
-     - along the south edge
+     - over the south row's centre gap
 
-The two row gaps nearest the centre are equally far from it, and the eastern one is used, nearer the script pair and the templates. Pins on the west and east edges are on met3, and those on the north and south edges on met2. Signals use met1 to met4, and met5 carries only the power grid.
+The clocks and resets stand in the middle of their gap, 4 um apart. The ring chain's scan pins stand with the ring pins, beside the ring registers that the chain holds. Pins on the west and east edges are on met3, and those on the north and south edges on met2. Signals use met1 to met4, and met5 carries only the power grid.
 
 Power grid
 ----------

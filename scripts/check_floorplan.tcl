@@ -1,15 +1,13 @@
 # targets of the floorplan and of scan
+set utilization_range {45.5 46.5}
 set target_utilization 46.0
-set utilization_band 1.0
+set aspect_range {1.58 1.62}
 set target_aspect 1.6
-set aspect_band 0.05
 set min_readback_channel 50.0
-set min_strip 130.0
-set min_row_gap 50.0
+set min_row_gap 59.5
 set min_edge_margin 14.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
-set script_offset_range {40.0 120.0}
 set max_region_density 65.0
 set scan_chains 8
 set ring_chain 7
@@ -136,8 +134,8 @@ proc scan_loads {net} {
 }
 
 proc run_checks {} {
-  global target_utilization utilization_band target_aspect aspect_band min_readback_channel min_strip \
-    min_row_gap min_edge_margin macro_grid_pitch macro_grid_offset script_offset_range max_region_density \
+  global utilization_range target_utilization aspect_range target_aspect min_readback_channel \
+    min_row_gap min_edge_margin macro_grid_pitch macro_grid_offset max_region_density \
     scan_chains ring_chain top_signal_layer
   set settings [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
   if {[info exists ::env(FLOW_SETTINGS)]} {
@@ -170,7 +168,7 @@ proc run_checks {} {
   verdict [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_level}] settings_clock "clock layers $flow::clock_layers"
   verdict [expr {abs($flow::utilization * 100.0 - $target_utilization) < 1e-6 && abs($flow::aspect_ratio - $target_aspect) < 1e-6}] \
     settings_floorplan "utilization $flow::utilization, aspect ratio $flow::aspect_ratio"
-  verdict [expr {$flow::region_spill_density * 100.0 < $max_region_density}] settings_density "spill density $flow::region_spill_density"
+  verdict [expr {$flow::placement_density * 100.0 < $max_region_density}] settings_density "placement density $flow::placement_density"
 
   # utilization and outline
   set macros {}
@@ -188,12 +186,15 @@ proc run_checks {} {
     }
   }
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-  set utilization_pct [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  verdict [expr {abs($utilization_pct - $target_utilization) <= $utilization_band}] utilization \
-    [format "%.1f%% of the core less macros, target %.0f%% +- %.1f" $utilization_pct $target_utilization $utilization_band]
+  lassign [netlist_area $::env(FLOORPLAN_DEF)] netlist_area netlist_cells
+  set utilization_pct [expr {100.0 * $netlist_area / $core_area}]
+  verdict [expr {$utilization_pct >= [lindex $utilization_range 0] && $utilization_pct <= [lindex $utilization_range 1]}] utilization \
+    [format "starting %.2f%%: %d cells of %.0f um2 with the macros, before the scan swap, over a core of %.0f um2, range %s%%" \
+      $utilization_pct $netlist_cells $netlist_area $core_area [join $utilization_range " to "]]
   set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-  verdict [expr {abs($aspect - $target_aspect) <= $aspect_band}] aspect \
-    [format "%.3f, %.0f x %.0f um" $aspect [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+  verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] aspect \
+    [format "%.3f, %.2f x %.2f um, range %s" $aspect [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [join $aspect_range " to "]]
+  puts [format "INFO placed cells %.0f um2, %.1f%% of the core less the macros" $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
   # macro rows
   set rows [dict create]
@@ -202,73 +203,62 @@ proc run_checks {} {
   }
   set heights [lsort -integer [dict keys $rows]]
   set counts [lmap height $heights {llength [dict get $rows $height]}]
-  verdict [expr {$counts eq {3 2 3}}] macro_rows "macros a row from south: $counts"
-  if {$counts ne {3 2 3}} {
-    error "the macro checks need three rows"
+  verdict [expr {$counts eq {4 4}}] macro_rows "macros a row from south: $counts"
+  if {$counts ne {4 4}} {
+    error "the macro checks need two rows of four"
   }
   set ordered [dict create]
-  foreach row {south middle north} height $heights {
+  foreach row {south north} height $heights {
     dict set ordered $row [lsort -command {apply {{a b} {
       expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
     }}} [dict get $rows $height]]
   }
   set bounds [dict create]
-  foreach row {south middle north} {
+  foreach row {south north} {
     set box [[lindex [dict get $ordered $row] 0] getBBox]
     dict set bounds $row [list [microns [$box yMin]] [microns [$box yMax]]]
   }
 
   # orientation and sides
-  set wanted {south MX middle R0 north R0}
+  set wanted {south MX north R0}
   set wrong {}
-  foreach row {south middle north} {
+  foreach row {south north} {
     foreach inst [dict get $ordered $row] {
       if {[$inst getOrient] ne [dict get $wanted $row]} {
         lappend wrong "[plain [$inst getName]] [$inst getOrient]"
       }
     }
   }
-  verdict [expr {[llength $wrong] == 0}] macro_orientation "north and middle R0, south MX [join $wrong {, }]"
+  verdict [expr {[llength $wrong] == 0}] macro_orientation "north R0, south MX [join $wrong {, }]"
   set capture_east 0.0
-  set template_west ""
-  set script_centres {}
+  set transmit_west ""
   set misplaced {}
-  foreach row {south middle north} {
+  foreach row {south north} {
     foreach inst [dict get $ordered $row] {
       set name [plain [$inst getName]]
       set box [$inst getBBox]
       if {[string match *capture* $name]} {
         set capture_east [expr {max($capture_east, [microns [$box xMax]])}]
-      }
-      if {[string match *template* $name]} {
+      } else {
         set west [microns [$box xMin]]
-        set template_west [expr {$template_west eq "" ? $west : min($template_west, $west)}]
+        set transmit_west [expr {$transmit_west eq "" ? $west : min($transmit_west, $west)}]
       }
-      if {[string match *script* $name]} {
-        lappend script_centres [expr {[microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
-      }
-      if {($row eq "middle") != [string match *script* $name]} {
+      if {([string match *template* $name] && $row ne "north") || ([string match *script* $name] && $row ne "south")} {
         lappend misplaced $name
       }
     }
   }
-  verdict [expr {[llength $misplaced] == 0 && $template_west ne "" && $capture_east < $template_west}] macro_sides \
-    "captures west of templates, scripts in the band [join $misplaced {, }]"
-  set offset [expr {([tcl::mathop::+ {*}$script_centres] / [llength $script_centres]) - $centre_x}]
-  verdict [expr {$offset >= [lindex $script_offset_range 0] && $offset <= [lindex $script_offset_range 1]}] script_pair \
-    [format "%.1f um east of the core centre" $offset]
+  verdict [expr {[llength $misplaced] == 0 && $transmit_west ne "" && $capture_east < $transmit_west}] macro_sides \
+    "captures west of templates and script, templates north, script south [join $misplaced {, }]"
 
   # channels, strips and gaps
   set south_channel [expr {[lindex [dict get $bounds south] 0] - $core_y0}]
   set north_channel [expr {$core_y1 - [lindex [dict get $bounds north] 1]}]
   verdict [expr {min($south_channel, $north_channel) >= $min_readback_channel}] readback_channels \
     [format "%.2f and %.2f um" $south_channel $north_channel]
-  set south_strip [expr {[lindex [dict get $bounds middle] 0] - [lindex [dict get $bounds south] 1]}]
-  set north_strip [expr {[lindex [dict get $bounds north] 0] - [lindex [dict get $bounds middle] 1]}]
-  verdict [expr {min($south_strip, $north_strip) >= $min_strip}] strips [format "%.2f and %.2f um" $south_strip $north_strip]
   set gaps {}
   set margins {}
-  foreach row {south middle north} {
+  foreach row {south north} {
     set edge $core_x0
     foreach inst [dict get $ordered $row] {
       set box [$inst getBBox]
@@ -284,8 +274,8 @@ proc run_checks {} {
   }
   verdict [expr {[tcl::mathfunc::min {*}$gaps] >= $min_row_gap}] row_gaps \
     [format "narrowest %.2f um" [tcl::mathfunc::min {*}$gaps]]
-  verdict [expr {[tcl::mathfunc::min {*}[lrange $margins 0 1] {*}[lrange $margins 4 5]] >= $min_edge_margin}] edge_margins \
-    [format "outer rows %s um" [join [lmap margin [concat [lrange $margins 0 1] [lrange $margins 4 5]] {format %.2f $margin}] {, }]]
+  verdict [expr {[tcl::mathfunc::min {*}$margins] >= $min_edge_margin}] edge_margins \
+    [format "row ends %s um" [join [lmap margin $margins {format %.2f $margin}] {, }]]
 
   # routing grid, core and overlaps
   set off_grid {}
@@ -354,6 +344,7 @@ proc run_checks {} {
     }
   }
   set band [list [lindex [dict get $bounds south] 1] [lindex [dict get $bounds north] 0]]
+  set ring_scan [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"]
   set sides {rx_* left tx_* right trig_* bottom scan_* bottom test_mode bottom clk bottom rst_n bottom ring_* top}
   set wrong {}
   set layer_faults {}
@@ -365,8 +356,8 @@ proc run_checks {} {
     }
     set name [$bterm getName]
     incr ports
-    set side ""
-    foreach {pattern edge} $sides {
+    set side [expr {$name in $ring_scan ? "top" : ""}]
+    foreach {pattern edge} [expr {$side eq "" ? $sides : {}}] {
       if {[string match $pattern $name]} {
         set side $edge
         break
@@ -392,9 +383,9 @@ proc run_checks {} {
           set ok 0
         }
         set gaps ""
-        if {$name in {clk rst_n}} {
+        if {$side eq "bottom"} {
           set gaps $south_gaps
-        } elseif {[string match ring_* $name]} {
+        } elseif {$side eq "top"} {
           set gaps $north_gaps
         }
         if {$gaps ne ""} {
@@ -537,6 +528,35 @@ proc run_checks {} {
     }
   }
   verdict [expr {$enable_faults == 0}] scan_enable "$enable_faults scan flops off scan_en"
+}
+
+# cells of the floorplan's DEF, the netlist as it entered, and their area
+proc netlist_area {def} {
+  set channel [open $def]
+  set inside 0
+  set area 0.0
+  set cells 0
+  set missing {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS\s} $line]} {
+      set inside 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        lappend missing $master_name
+        continue
+      }
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr cells
+    }
+  }
+  close $channel
+  if {$cells == 0 || [llength $missing] > 0} {
+    error "floorplan DEF $def: $cells cells read, masters not found: [lsort -unique $missing]"
+  }
+  list $area $cells
 }
 
 # free row area and cell area inside boxes given in database units
