@@ -86,10 +86,10 @@ place: $(PNR_RESULTS)/9_place.odb
 place-report: $(PNR_RESULTS)/reports/place.rpt
 
 check-floorplan: place
-	PLACED_DEF=$(PNR_PLACED) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(PNR_PLACED) FLOORPLAN_DEF=$(PNR_RESULTS)/1_floorplan.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-fault: place
-	./tests/cases/floorplan_fault/run.sh $(PNR_PLACED)
+	./tests/cases/floorplan_fault/run.sh $(PNR_PLACED) $(PNR_RESULTS)/1_floorplan.def
 
 pnr-clean:
 	rm -rf $(PNR_RESULTS)/[0-9]_* $(PNR_RESULTS)/reports $(PNR_RESULTS)/logs
