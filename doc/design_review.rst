@@ -186,8 +186,8 @@ The changed plan was reviewed again by reading only, by a reviewer with no part 
      - The hold on scripted SENDs could start up to two cycles after the framing, so a SEND ready in that window could go ahead of the reply in the RTL and not in the reference model.
      - minor
      - The interface fixes the hold's first cycle at F + 2 and states that a SEND scheduled before it goes ahead of the reply.
-     - testbench run replies (a header meeting a SEND's first read at 21 offsets)
-     - open in part: the bench fails a SEND that starts 10 or more cycles after the framing, and does not check the F + 2 edge exactly
+     - testbench run replies (the SEND alone, then a header meeting a SEND's first read at 21 offsets), and a check of every scripted packet of every run against the hold of each framed header
+     - passes: run replies (a SEND ready in cycle F + 1 starts five cycles later, and one ready in F + 2 waits for the reply), and no run schedules a scripted packet from F + 2 of a framed header until its selection
    * - V3
      - Chain 7 runs on ``ring_clk``, whose registers lie near the north edge, but the plan puts ``scan_in[7]`` and ``scan_out[7]`` on the south edge with the other scan ports, so chain 7's end flops are about 1.6 mm from their pins.
      - minor
