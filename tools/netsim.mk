@@ -9,8 +9,9 @@ NETSIM_SCAN_DEF ?= build/flow/9_place.def
 NETSIM_SCAN_NETLIST ?= build/netsim/scan/stitched.v
 NETSIM_RTL ?= $(wildcard rtl/*.sv) $(wildcard rtl/sky130/*.sv)
 NETSIM_BENCH ?= $(shell grep -h '^tb/' tb/bench.f)
+NETSIM_DIR ?= build/netsim
 
-netsim := build/netsim
+netsim := $(NETSIM_DIR)
 poppy_sim = poppy sim --seed $(NETSIM_SEED) --threads $(NETSIM_THREADS) --timescale 1ns/1ps -nospecify
 
 # kit models without delays
@@ -26,7 +27,7 @@ ihp_models := +define+FUNCTIONAL \
 
 # every target simulates again on each call, since the runs take seconds and a log must
 # never stand for a netlist that the variables no longer name
-.PHONY: netsim netsim-traces netsim-traces-fault netsim-xcheck netsim-xcheck-fault netsim-scan netsim-scan-fault
+.PHONY: netsim netsim-traces netsim-traces-fault netsim-xcheck netsim-xcheck-fault netsim-scan netsim-scan-fault netsim-hold-fault
 .PHONY: netsim-force
 netsim-force:
 
@@ -45,7 +46,9 @@ endef
 netsim-traces: $(NETSIM_IHP_NETLIST) $(NETSIM_SKY130_NETLIST)
 	$(call netsim_workload,$(NETSIM_IHP_NETLIST),$(ihp_models),$(netsim)/traces/ihp.log)
 	$(call netsim_workload,$(NETSIM_SKY130_NETLIST),$(sky130_models),$(netsim)/traces/sky130.log)
-	python3 scripts/compare_traces.py $(netsim)/traces/ihp.log $(netsim)/traces/sky130.log
+	python3 scripts/compare_traces.py $(netsim)/traces/ihp.log $(netsim)/traces/sky130.log > $(netsim)/traces/comparison.txt \
+	  || { cat $(netsim)/traces/comparison.txt; exit 1; }
+	cat $(netsim)/traces/comparison.txt
 
 netsim-traces-fault: $(NETSIM_IHP_NETLIST)
 	rm -rf $(netsim)/traces/fault
@@ -75,6 +78,20 @@ netsim-xcheck-fault:
 	! $(call netsim_xcheck,$(netsim)/xcheck/fault/rtl/*.sv,$(netsim)/xcheck/fault/xcheck.log)
 	grep -q '^XCHECK FAIL tx_valid ' $(netsim)/xcheck/fault/xcheck.log
 	@echo "xcheck fault case: caught"
+
+# the SEND hold one cycle late and one cycle early: the replies run must fail on both
+netsim-hold-fault:
+	rm -rf $(netsim)/hold
+	for fault in late early; do \
+	  tests/cases/send_hold_edge/plant.sh $$fault $(netsim)/hold/$$fault || exit 1; \
+	  sed -e 's|^rtl/\(sky130/\)\{0,1\}|$(netsim)/hold/'$$fault'/|' tb/bench.f > $(netsim)/hold/$$fault/bench.f; \
+	  if $(poppy_sim) --top pxe_tb -f $(netsim)/hold/$$fault/bench.f +test=replies \
+	      > $(netsim)/hold/$$fault/replies.log 2>&1; then \
+	    echo "hold fault case $$fault: not caught"; exit 1; fi; \
+	  grep -m1 'BENCH FAIL.* F + [12] ' $(netsim)/hold/$$fault/replies.log \
+	    || { echo "hold fault case $$fault: failed for another reason"; tail -n 5 $(netsim)/hold/$$fault/replies.log; exit 1; }; \
+	done
+	@echo "hold fault cases: caught"
 
 # scan shift through every chain
 # until the flow writes its final netlist, the stitched design is read from the placed DEF
@@ -132,4 +149,4 @@ netsim-scan-fault: $(NETSIM_SCAN_NETLIST)
 	grep -q 'chain 5 is broken after 100 flops' $(netsim)/scan/fault/cut.log
 	@echo "scan fault case: caught"
 
-netsim: netsim-traces netsim-traces-fault netsim-xcheck netsim-xcheck-fault netsim-scan netsim-scan-fault
+netsim: netsim-traces netsim-traces-fault netsim-xcheck netsim-xcheck-fault netsim-scan netsim-scan-fault netsim-hold-fault
