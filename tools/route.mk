@@ -61,16 +61,16 @@ $(PNR_RESULTS)/layout.png: $(PNR_RESULTS)/final.odb scripts/layout_picture.tcl
 
 picture: $(PNR_RESULTS)/layout.png
 
-# skew, insertion delay and port registers of the final layout, one corner a session
+# skew, insertion delay and port registers of the final layout, one mode and corner a session
 clock-report: $(PNR_RESULTS)/final.odb scripts/clock_report.tcl
 	@mkdir -p $(PNR_RESULTS)/reports
-	for corner in slow fast; do \
+	for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner REPORT_DEF=$(PNR_RESULTS)/final.def REPORT_SPEF=$(PNR_RESULTS)/final.$$corner.spef \
-	  REPORT_SDC=$(PNR_REPORT_SDC) SLOW_LIB_FILES="$(PNR_LIBS)" FAST_LIB_FILES="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)" \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$$corner.log 2>&1 \
-	    || { tail -n 20 $(PNR_RESULTS)/reports/clock_$$corner.log; exit 1; }; \
-	  sed -n '/^clock report/,$$p' $(PNR_RESULTS)/reports/clock_$$corner.log; \
-	done
+	  REPORT_SDC=constraints/$$mode.sdc SLOW_LIB_FILES="$(PNR_LIBS)" FAST_LIB_FILES="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)" \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log; exit 1; }; \
+	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log; \
+	done; done
 
 route-clean:
 	rm -rf $(PNR_RESULTS)/1[0-9]_* $(PNR_RESULTS)/final.* $(PNR_RESULTS)/layout.png
