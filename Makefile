@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/views.mk
+include scripts/handoff.mk
 include tools/eqcheck.mk
 include tools/netsim.mk
 include model/model.mk

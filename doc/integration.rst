@@ -6,40 +6,65 @@ Foreshore-PXE is delivered to chip integration as a hard block, one flat level w
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database.
+``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
      - Corners or modes
    * - GDS
+     - ``pxe.gds``
      - the routed block with the macros merged
      -
    * - LEF
+     - ``pxe.lef``
      - outline, signal pins, supply pins on met5
      -
    * - Liberty
+     - ``pxe_CORNER.lib``
      - timing model of the ports, with the clock insertion to the port registers
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    * - Netlist
-     - Verilog of the routed block, scan included
+     - ``pxe.v``
+     - Verilog of the routed block, scan included, without fillers and taps
      -
    * - SPEF
+     - ``pxe_CORNER.spef``
      - extracted parasitics of the routed block
      - max RC with the slow corner, nominal with the typical, min RC with the fast
    * - SDC
-     - the block's constraints
+     - ``pxe_MODE.sdc``
+     - the block's constraints, flat
      - ``func``, ``shift``
    * - IHP reference netlist
+     - ``pxe_ihp.v``
      - synthesis of the same RTL on IHP SG13G2, without layout
      -
    * - Trace comparison
+     - ``pxe_traces.txt``
      - traces of the sustained workload, IHP reference netlist against the routed sky130 netlist
      -
 
-Each Liberty model is written with one corner loaded, and from constraints without driving cells, so that the chip's own input drivers are not counted twice. The macros have typical timing views only, so the timing figures that involve them are estimates (Foreshore-PXE specification, section Derates). The models' port arcs carry no derates, so the chip applies its own once. They model ``func`` only. The LEF abstract obstructs met1 to met5 over the whole block, with the supply pins on met5. The SDC copies source the sign-off command's file of SDC procedures and need ``clock_tree_built`` set to 1 to propagate the clocks. ``make views`` writes the views into build/views/, and ``make views-check`` compares each model with the flat block. The README and the run record give the sign-off state of the views.
+Each file begins with a comment line that names the make target that made it and the commit of the checkout. The GDS has no comments, so ``MANIFEST`` lists the SHA-256 and the maker of every file.
+
+Each Liberty model is written with one corner loaded, and from constraints without driving cells, so that the chip's own input drivers are not counted twice. The macros have typical timing views only, so the timing figures that involve them are estimates (Foreshore-PXE specification, section Derates). The models' port arcs carry no derates, so the chip applies its own once. They model ``func`` only. The LEF abstract obstructs met1 to met5 over the whole block, with the supply pins on met5.
+
+The SDC of each mode is plain SDC that a timer reads alone with the hand-off netlist, without procedures or variables. scripts/flat_sdc.tcl writes it from the project's constraints, which it reads in a timing session with the routed netlist and the parasitics of all three corners. Every command is written with its values, in the order of the constraint files, and the comments that give the reason for each exception and case analysis are kept. The clocks are propagated. Each port delay keeps its budget as a number and counts from the clock pin of one port register, given by ``-reference_pin``. That register is the one nearest the mean clock arrival at all three corners, so a timer adds its clock arrival at the corner being timed, as sign-off does. The SRAM derates take the factors that bound every corner, since the file serves all three.
+
+``make handoff-check`` reads each hand-off file in a session of its own and fails on a missing file, a read error or any of these mismatches:
+
+- a file that differs from its checksum in ``MANIFEST``
+- an outline, pin shape, pin label or drawn layer of the GDS that the LEF does not give the same, compared in KLayout
+- a port slack of a Liberty model, setup or hold, more than 0.05 ns from the flat block's, or a clock-to-output of ``tx_data[0]`` more than 0.02 ns from it, with the flat SDC, the netlist, the SPEF and the cell Liberty of that corner
+- a net of the netlist with two or more terminals and no ``D_NET`` in a SPEF, or a ``D_NET`` that names no net of the netlist
+- a flat SDC that the timer writes back differently from the project's constraints read with the routed design
+- a netlist that is not equivalent to the RTL with ``scan_en`` held at 0
+- a trace comparison that does not report equal traces
+
+In the model's session each port delay is moved by the reference register's clock arrival at that corner, later at inputs and earlier at outputs, because the model has no registers inside. The setup of ``rst_n`` and ``ring_rst_n`` is not compared, because their bound ignores clock latency while the models' recovery arcs contain it. ``make handoff-check-fault`` runs the abstract check, and the views check at the slow corner, on a copy with ``rx_data[0]`` moved 10 um in the LEF, its net left out of the slow SPEF and the receive budget of ``pxe_func.sdc`` changed from 5.6 to 5.0 ns. It passes only when all three faults are reported. ``make views-check`` runs the timing, parasitics and SDC checks on build/views/ alone. The README and the run record give the sign-off state of the views.
 
 Pins and placement
 ------------------
