@@ -7,23 +7,41 @@ $(eqplace)/inputs: $(PNR_RESULTS)/9_place.odb $(SYNTH_RTL) flow/netlist.tcl tool
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the netlist without scan_out and the reference without it, then the job
+# arguments: folder, netlist, SRAM Liberty
+define eqcheck_scan_off
+	sed -e '/^module pxe/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output \(\[7:0\] \)\?scan_out;/\1wire [7:0] scan_out;/' \
+	  $2 > $1/in/pxe.v
+	grep -q 'wire \[7:0\] scan_out;' $1/in/pxe.v
+	gatesyn ref --top pxe --lib $(sky130_slow_lib) --lib $3 --remove-port scan_out \
+	  -o $1/in/pxe.ref.v --findings $1/in/pxe.ref.findings $(SYNTH_RTL) > $1/ref.log 2>&1 \
+	  || { tail -n 20 $1/ref.log; exit 1; }
+	sed -e 's|@LIBERTY@|$(sky130_slow_lib)|' -e 's|@MACRO_LIBERTY@|$(abspath $3)|' \
+	  tools/eqcheck/placed.yaml > $1/job.yaml
+	cd $$(realpath $1) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 20 eqcheck.log; exit 1; }
+	tail -n 1 $1/eqcheck.log
+endef
+
 $(eqplace)/passed: $(eqplace)/inputs $(sram_lib)
 	rm -rf $(eqplace)/in $(eqplace)/passed
 	mkdir -p $(eqplace)/in
 	INPUT_DB=$(PNR_RESULTS)/9_place.odb NETLIST_OUT=$(eqplace)/placed.v $(LAYPNR) -exit flow/netlist.tcl \
 	  > $(eqplace)/netlist.log 2>&1 || { tail -n 20 $(eqplace)/netlist.log; exit 1; }
-	sed -e '/^module pxe/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output \(\[7:0\] \)\?scan_out;/\1wire [7:0] scan_out;/' \
-	  $(eqplace)/placed.v > $(eqplace)/in/pxe.v
-	grep -q 'wire \[7:0\] scan_out;' $(eqplace)/in/pxe.v
-	gatesyn ref --top pxe --lib $(sky130_slow_lib) --lib $(sram_lib) --remove-port scan_out \
-	  -o $(eqplace)/in/pxe.ref.v --findings $(eqplace)/in/pxe.ref.findings $(SYNTH_RTL) > $(eqplace)/ref.log 2>&1 \
-	  || { tail -n 20 $(eqplace)/ref.log; exit 1; }
-	sed -e 's|@LIBERTY@|$(sky130_slow_lib)|' -e 's|@MACRO_LIBERTY@|$(abspath $(sram_lib))|' \
-	  tools/eqcheck/placed.yaml > $(eqplace)/job.yaml
-	cd $$(realpath $(eqplace)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -n 20 eqcheck.log; exit 1; }
-	tail -n 1 $(eqplace)/eqcheck.log
+	$(call eqcheck_scan_off,$(eqplace),$(eqplace)/placed.v,$(sram_lib))
 	touch $@
+
+# the hand-off netlist, routed and without fillers and taps, the same way
+handoff_equivalence := $(HANDOFF_WORK)/equivalence
+
+$(handoff_equivalence)/passed: $(HANDOFF_DIR)/$(PNR_DESIGN).v $(SYNTH_RTL) tools/eqcheck/placed.yaml $(PNR_SRAM_LIB)
+	rm -rf $(handoff_equivalence)
+	mkdir -p $(handoff_equivalence)/in
+	$(call eqcheck_scan_off,$(handoff_equivalence),$<,$(PNR_SRAM_LIB))
+	touch $@
+
+.PHONY: handoff-equivalence
+handoff-equivalence: $(handoff_equivalence)/passed
 
 .PHONY: place-eqcheck
 place-eqcheck: $(eqplace)/passed

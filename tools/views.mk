@@ -18,6 +18,7 @@ views_role_ss_100C_1v60 := slow
 views_role_tt_025C_1v80 := typical
 views_role_ff_n40C_1v95 := fast
 views_cell_lib = $(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib
+views_corner_list := $(foreach corner,$(views_corners),$(corner) $(views_role_$(corner)) $(call views_cell_lib,$(corner)))
 
 views_work := $(VIEWS_DIR)/work
 views_spefs := $(foreach corner,$(views_corners),$(VIEWS_DIR)/$(PNR_DESIGN)_$(corner).spef)
@@ -59,26 +60,26 @@ $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib: $(views_work)/%.inputs
 	  || { tail -n 30 $(views_work)/$*.log; exit 1; }
 	$(call pnr_unmatched,$(views_work)/$*.log)
 
-# each mode's constraints as one file, with the interface files written in where they are sourced
-$(VIEWS_DIR)/$(PNR_DESIGN)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	awk '$$1 == "source" && $$4 == "$$constraints" { \
-	  file = "constraints/" substr($$5, 1, length($$5) - 1); \
-	  while ((status = getline line < file) > 0) print line; \
-	  if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
-	  close(file); next } { print }' $< > $@.part
-	! grep -n 'source .*\$$constraints' $@.part
-	mv $@.part $@
+# each mode's constraints written out flat from the routed netlist and its parasitics, with
+# every corner in one session of the timer
+$(VIEWS_DIR)/$(PNR_DESIGN)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/flat_sdc.tcl \
+  $(VIEWS_DIR)/$(PNR_DESIGN).v $(views_spefs) $(PNR_SRAM_LIB)
+	@mkdir -p $(views_work)
+	SDC_SOURCE=$< SDC_OUT=$@ $(views_env) SRAM_LIB=$(PNR_SRAM_LIB) VIEWS_CORNERS="$(views_corner_list)" \
+	  $(STA) -no_init -exit scripts/flat_sdc.tcl > $(views_work)/$*_sdc.log 2>&1 \
+	  || { tail -n 30 $(views_work)/$*_sdc.log; rm -f $@; exit 1; }
+	@if grep -E '^(Error|Warning).*(not found|does nothing|no valid objects)' $(views_work)/$*_sdc.log; then \
+	  echo "$(views_work)/$*_sdc.log: constraints match nothing"; rm -f $@; exit 1; fi
 
 views: $(views_files)
 	@for view in $^; do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
 	@ls -l $^
 
-# each model read under a top, its ports, its clock-to-output against the flat block's
+# the abstract's ports, each model against the flat block under the flat constraints, the
+# parasitics against the netlist, and the flat constraints against the project's
 views-check: views
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_ROUTED=$(VIEWS_ROUTED) ARC_PORT='$(VIEWS_ARC_PORT)' STA=$(STA) \
-	  ARC_SRAM_LIB=$(PNR_SRAM_LIB) \
-	  VIEWS_CORNERS="$(foreach corner,$(views_corners),$(corner) $(views_role_$(corner)) $(call views_cell_lib,$(corner)))" \
+	$(views_env) CHECK_WORK=$(views_work)/check ARC_PORT='$(VIEWS_ARC_PORT)' STA=$(STA) \
+	  ARC_SRAM_LIB=$(PNR_SRAM_LIB) VIEWS_CORNERS="$(views_corner_list)" SDC_MODES="func shift" \
 	  $(TCLSH) scripts/check_views.tcl
 
 views-clean:
