@@ -146,6 +146,10 @@ proc tree_sinks {clock} {
       } else {
         set net [get_nets -of_objects $driver]
       }
+      # the antenna repair's load gates hang on clock nets with their outputs open
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
       foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set inst [$load instance]
         set outputs [get_pins -of_objects $inst -filter "direction == output"]
@@ -224,8 +228,8 @@ foreach line $extremes {
 puts "mean and skew are over the registers, gates gives the mean arrival at the clock gates,"
 puts "and port_max is the largest distance of a port register from the registers' mean"
 
-# utilization as the floorplan defines it: cells with scan flops, no taps, fill or diodes,
-# over the core less the macros
+# placed cells with scan flops, no taps, fill or diodes, over the core less the macros; the
+# starting utilization of the floorplan counts the synthesized netlist with the macros instead
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
@@ -239,5 +243,5 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "utilization %.1f %%: cells %.0f um2 over %.0f um2 of core less macros" \
+puts [format "placed cells %.1f %%: %.0f um2 over %.0f um2 of core less macros" \
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
