@@ -18,7 +18,7 @@ include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
 
-all: gds views picture clock-report
+all: gds views picture clock-report clock-report-typical
 
 # function checks of the sign-off command on the sources
 bench:

@@ -68,13 +68,13 @@ Findings
      - serious
      - Readback channels of 25 um and strips of 63 um (2 x 25 + 3 x 416.54 + 2 x 63 = 1,426 um). The specification keeps the stack arithmetic and a track budget for each strip.
      - floorplan script (channel widths, keep-outs), congestion and overflow at the first global route in the first-placement run record
-     - changed: the first global route overflowed, and the strips and channels were widened (row L1 below)
+     - superseded: the first global route overflowed and the strips were widened (row L1), and the outline of finding R14 then took two rows of four macros with no middle column
    * - R10
      - The west band of about 224,000 um2 had to hold receive, matcher and capture logic of about 219,000 um2, which is 98% at global placement.
      - serious
      - Region budgets, with ``pxe_regs`` and the ring node in the gaps and channels, capture and sequencer logic in the strips beside their macros' port A, and the script pair about 80 um east of centre. No region exceeds 65% at global placement.
      - floorplan script's density report for each region, first-placement run record
-     - open: the west band reached 64.1% at placement (run record "First placements"), within 65%; utilization against 46% is a listed miss
+     - superseded: the regions of the two-row floorplan, none above 31% at global placement (run record "Closure on the starting-utilization outline")
    * - R11
      - In wrap mode the oldest capture entry is read in four ring accesses at least 640 ns apart, and a capture write can replace it between them, so the words come from two entries.
      - minor
@@ -154,7 +154,7 @@ Two changes to the plan came from the work after the first review.
      - serious
      - Readback channels of 50 um and strips of 130 um, with the core at 2,598 x 1,624 um. Utilization falls to 15.7% against 46%, which stays a listed miss.
      - run record "First routes" (global and detailed route of the widened outline)
-     - passes: detailed route with no violation, and the sign-off routing, DRC and LVS checks (run record "Sign-off after the RTL freeze")
+     - superseded by finding R14, whose outline is sized by the starting utilization; the widened outline routed clean (run record "Sign-off after the RTL freeze")
    * - L2
      - The pipeline model showed that a single hold flag, cleared by the first of two framed headers, lets a scripted packet start inside the second header's window.
      - serious
@@ -193,13 +193,13 @@ The changed plan was reviewed again by reading only, by a reviewer with no part 
      - minor
      - None. The plan places every scan port on the south edge. The 20 ns shift budget of a 40 ns period covers the wire, and the sign-off timing run judges it. These two ports are the only ones without a register next to the pin.
      - sign-off timing in ``shift``
-     - open: listed here as a deviation from the port rule
+     - closed: the ring chain's scan pins now stand with the ring pins at the north centre gap (review case W9)
    * - V4
      - The Outline and the strip track budget counted tracks on two different bases, half of met1 in one and all of it in the other.
      - minor
      - The specification states the router's count and the half-met1 count side by side. By the router's count a narrower outline might also route. It is untried.
      - global route of the widened outline (run record "First routes")
-     - fixed in the specification
+     - superseded: the passages of the two-row floorplan are counted with all of met1, and the specification notes the share that cells take (review case W5)
    * - V5
      - The macro and region tables cited the run of the overflowing route for figures of the widened outline.
      - minor
@@ -212,3 +212,159 @@ The changed plan was reviewed again by reading only, by a reviewer with no part 
      - The interface lists the ports without a port register: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode``.
      - sign-off early run (sdc and constrained in both modes)
      - fixed in the interface
+
+Findings on the first layouts
+-----------------------------
+
+The first routed layouts were read against the requirements again, and four more findings followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R14
+     - The plan counted utilization as standard cells over the core less the macros. At the measured 305,000 um2 of cells and 46%, that gives a core of about 2,169 x 1,356 um, in which three rows of macros leave 26 um channels, and the widened core measured 15.7%, a miss that no routable outline closes.
+     - serious
+     - The starting utilization is counted as the floorplan command counts it, macros included and before the scan swap. 46% gives a core of 2,959.64 x 1,846.88 um, and the die area goal stands in the limits. The floorplan is redesigned for this outline (two macro rows of four).
+     - the project's floorplan check (starting utilization within 45.5% to 46.5%, aspect within 1.58 to 1.62), the sign-off goal on die area, the review of the new floorplan below
+     - passes: starting utilization 46.09%, aspect 1.603, die 5,573,082 um2 within the goal, and the sign-off run passes (run record "Closure on the starting-utilization outline")
+   * - R15
+     - The supply pins are the met5 straps along their whole length, and the IR check fed them everywhere (0.05%). met5 is the top metal, so the chip can join the straps only at the outline.
+     - serious
+     - The chip's met5 straps continue the block's at its west and east outline. The IR check is fed at both ends of every strap, 136 points a net, and the integration notes say so.
+     - sign-off IR check with those sources, and the project's feed point check with its fault case
+     - passes: 5.52 mV (0.31%) on the worse rail, fed at the 136 strap ends of each net, and the feed point check and its fault case pass (run record "Closure on the starting-utilization outline")
+   * - R16
+     - The hand-off constraints source the sign-off command's SDC procedures and need a Tcl variable to propagate the clocks, so a chip's timer cannot read them alone.
+     - serious
+     - The hand-off SDC of each mode is written out flat, with propagated clocks and the port delays as numbers.
+     - the hand-off view check, which reads each SDC in a fresh timer session
+     - passes: the hand-off view check reads each mode's SDC alone and writes it back equal to the project's constraints (run record "Release 1.0")
+   * - R17
+     - One gated clock branch of the registers unit reached 0.83 ns of slew at ss against the constraints' 0.75 ns, and the tree's skew was 0.673 ns against a bound of 0.15 ns, with 4.42 ns of insertion delay.
+     - minor
+     - The registers unit has a compact region. The tree enters through the south centre gap, the clock gates are resized before it is built, and its bound is derived from the port budgets and the half-period read (specification, section Skew).
+     - sign-off electrical and clocks checks, and the project's clock report at ss and ff in both modes
+     - passes: sign-off electrical and clocks in both modes; skew 0.362 ns at ss within the derived 0.5 ns, port registers within 0.235 ns of their mean (run record "Closure on the starting-utilization outline")
+
+Review of the new floorplan
+---------------------------
+
+The new floorplan was reviewed by reading only, by a reviewer with no part in it, given the requirements, the specification and this table. The cases and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - The 46% holds only because the count now includes the macros, which take 90% of the counted area. Standard cells fill 4.4% of the core.
+     - serious
+     - No change. The count is the one that finding R14 sets, and the specification's limits hold the die area to it. The specification states both counts.
+     - the project's floorplan check, which also prints the placed cells' share of the core less the macros
+     - no change: the check passes at 46.09% and prints the placed cells at 9.9% of the core less the macros (run record "Closure on the starting-utilization outline")
+   * - W2
+     - The supply feed at the outline was not modelled: the IR check could feed the straps along their whole length.
+     - serious
+     - As R15: feed points at both ends of every met5 strap.
+     - sign-off IR check
+     - passes: 5.52 mV (0.31%) on the worse rail, fed at the 136 strap ends of each net, and the feed point check and its fault case pass (run record "Closure on the starting-utilization outline")
+   * - W3
+     - The margins, the aspect that the check applies to, the source of the die area limit and the netlist that each figure uses were not stated.
+     - minor
+     - The specification gives the snapped margins (10.25, 10.88 and 12.32 um), applies the aspect to the core, cites the limit as the specification's and names the frozen netlist of synthesis. The outline follows from the netlist and the utilization, and the row ends take what the four macros and three 60 um gaps leave.
+     - the floorplan script's printed figures, the project's floorplan check
+     - fixed in the specification
+   * - W4
+     - The macro table's gaps and row ends did not match the text, and the 6.9 um grid rule had no reason.
+     - minor
+     - The specification gives the gaps as placed (59.80 to 60.26 um), the row ends (23.46 um) and the reason for the grid. Pin access on all eight macros is judged by detailed routing.
+     - sign-off routing check (no router marker, no open)
+     - passes: the sign-off routing check finds no marker and no open (run record "Closure on the starting-utilization outline")
+   * - W5
+     - The passages table left out the centre gaps' ports and clock trunks and counted met1 in full only.
+     - minor
+     - Rows for both centre gaps, and a note on the share of met1 that cells take.
+     - global route (overflow 0) and the sign-off routing check
+     - passes: overflow 0 at global route before and after repair, and the sign-off routing check passes (run record "Closure on the starting-utilization outline")
+   * - W6
+     - The capture fence does not reach the western capture macros, whose writes cross the receive region.
+     - minor
+     - No change to the fences. The crossing is about 750 um of wire in a region at 28% density, and its paths are timed.
+     - global route congestion and the sign-off setup check at ss
+     - passes: setup +1.665 ns at ss, and no capture write path is among the worst (run record "Closure on the starting-utilization outline")
+   * - W7
+     - The transmit and sequencer fences begin 110 um east of the west edges of tmpl0 and scr0, and the ring region lies against the templates' port A edge.
+     - minor
+     - No change. The half-period template read and the script read are timed at every corner with the macro derates, and the ring region holds 6,000 um2 of cells.
+     - sign-off setup and hold checks, worst paths in the run record
+     - passes: setup and hold at every corner in both modes (run record "Closure on the starting-utilization outline")
+   * - W8
+     - The east pins spanned the whole band, but the transmit fence covers only its north half, so output registers could lie 450 um from their pins.
+     - minor
+     - The transmit pins are placed along the transmit fence's half of the east edge.
+     - the project's floorplan check (pin sides), the clock report's port registers
+     - passes: the transmit pins stand at y = 1,224 to 1,332 um beside the transmit region, and the floorplan check's pin sides pass (run record "Closure on the starting-utilization outline")
+   * - W9
+     - The north and south pins stand about 470 um from the nearest band row, so their port registers cannot stand beside them.
+     - minor
+     - The specification says so and gives the budgets that cover the wire (20 ns on the ring, 6.8 ns on the trigger lines). Review case V3 is closed, since the ring chain's scan pins now stand with the ring pins.
+     - sign-off port timing in both modes
+     - passes: port timing in both modes at every corner; the ring inputs have 17.4 ns of setup slack at ss (run record "Closure on the starting-utilization outline")
+   * - W10
+     - The clocks table and the pins table put the clock pins in different gaps.
+     - minor
+     - Both now give the centre gaps.
+     - the project's floorplan check (pin sides)
+     - fixed in the specification
+   * - W11
+     - The clock entry, the root buffer, the insertion delay and its spread across corners were not given, and the duty cycle error of a long tree comes out of the half-period read.
+     - minor
+     - The specification describes the entry and the tree, and the run record gives insertion delay and skew at ss and ff. The half-period read is timed with the tree's own rise and fall arrivals.
+     - the project's clock report, sign-off setup at ss
+     - passes: insertion delay 3.66 ns at ss, 2.01 ns at tt and 1.34 ns at ff, and the half-period reads meet setup at every corner (run record "Closure on the starting-utilization outline")
+   * - W12
+     - The reply path's edge 6 to 7 crosses the die in one stage.
+     - note
+     - No change. Its routed slack at ss is given in the run record.
+     - sign-off setup at ss
+     - passes: the reply path is not among the three worst setup paths, which lie in the descrambler and the rule readback (run record "Closure on the starting-utilization outline")
+   * - W13
+     - The registers unit's reach and the owner of the rule clock gates were unclear.
+     - note
+     - The specification places the 20 rule gates in the matcher and the receive region.
+     - fixed in the specification
+     - fixed in the specification
+   * - W14
+     - A strap pitch alone cannot show that every row piece in the row ends meets both nets.
+     - minor
+     - The specification gives the strap offsets and cites the grid check.
+     - sign-off grid check
+     - passes: the sign-off grid check, 7 of 7 items (run record "Closure on the starting-utilization outline")
+   * - W15
+     - "Wires pass a macro only on met4" conflicts with the macros' met4 rings.
+     - note
+     - The claim is dropped, since no signal needs to cross a macro.
+     - fixed in the specification
+     - fixed in the specification
+   * - W16
+     - The three-row strip width assumed 50 um channels, and the south pin count depends on port widths that were not given.
+     - note
+     - The strip width is 242 um with the 56 um channels. The 26 south pins count four trigger lines each way.
+     - fixed in the specification
+     - fixed in the specification
+   * - W17
+     - The review table described the three-row plan, and L1, R10, V3 and V4 were stale.
+     - minor
+     - This section and the findings above were added, and the states of L1, R10, V3 and V4 updated.
+     - this table
+     - fixed

@@ -1,7 +1,7 @@
 Foreshore-PXE integration notes
 ===============================
 
-Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. Its core is 2,598 x 1,624 um with eight SRAM macros inside, and it runs at 80 MHz on ``clk`` and 25 MHz on ``ring_clk``. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
+Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four, and the block runs at 80 MHz on ``clk`` and 25 MHz on ``ring_clk``. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking. The figures below are those of the run record "Closure on the starting-utilization outline" (commit 99f0d4f).
 
 Hand-off views
 --------------
@@ -69,40 +69,70 @@ In the model's session each port delay is moved by the reference register's cloc
 Pins and placement
 ------------------
 
+Positions are pin centres in die coordinates, with the origin at the die's lower left corner.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer
+     - Position (um)
      - Connects to
    * - West
      - ``rx_valid``, ``rx_k``, ``rx_data``
+     - met3
+     - y = 1,002.7 to 1,100.6
      - receive PHY
    * - East
      - ``tx_valid``, ``tx_k``, ``tx_data``
+     - met3
+     - y = 1,224.3 to 1,331.8
      - transmit PHY
    * - North
-     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``
-     - previous and next ring nodes, ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``scan_in[7]``, ``scan_out[7]``
+     - met2
+     - x = 1,468.6 to 1,511.8, ``ring_clk`` at 1,487.9
+     - previous and next ring nodes, ring clock and reset, test controller
    * - South
-     - ``clk``, ``rst_n``, ``trig_in``, ``trig_out``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``, ``rst_n``, ``trig_in``, ``trig_out``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - met2
+     - x = 1,468.6 to 1,511.8, ``clk`` at 1,487.9
      - core clock and reset, analyzer, test controller
 
-The positions along each edge are given in the Foreshore-PXE specification, section Pins. West and east pins are on met3, north and south pins on met2. The block's signals use met1 to met4 over the whole core, so the chip must route no signal across the block.
+The north and south pins stand in the gaps between the two middle macros of each row, so their wires reach the logic 470 um inside the block. The block's signals use met1 to met4 over the whole core and met5 carries its supply straps, so the chip must route no signal across the block.
 
-Power
------
+Supply
+------
 
-The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are the met5 straps across the core, and the chip must connect its supply to each of them. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
+The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The block's static IR drop is held within 3% of the supply (54 mV at 1.8 V), measured from its met5 pins with 6 mW for each macro. The block is one flat level and takes the whole 3% within itself. The drop of the chip's grid up to these pins adds to it, so the chip's budget must allow for both.
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. With 6 mW for each macro and the power of the sustained workload (102.5 mW in all, 83.5 mW of it an estimate for the macros), the static drop inside the block is 5.52 mV on ``VPWR`` and 5.34 mV on ``VGND``, 0.31% and 0.30% of the supply, against the specification's 3% a rail. The block therefore takes about a tenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%.
 
 Clocks and resets
 -----------------
 
 ``clk`` must be derived from the PHY's reference clock, so that the pacing of the transmit bus can match the line. ``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. Each may be asserted alone, with the outcome given in the Foreshore-PXE interface, section Resets. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
+.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires)
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 3.660 ns, skew 0.362 ns
+     - 2.006 ns, skew 0.164 ns
+     - 1.335 ns, skew 0.100 ns
+   * - ``ring_clk``
+     - 1.290 ns, skew 0.031 ns
+     - 0.704 ns, skew 0.021 ns
+     - 0.467 ns, skew 0.015 ns
+
+The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner.
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 
 Port timing
 -----------
@@ -114,9 +144,17 @@ Each input, clocks included, is timed as driven by sky130_fd_sc_hd__buf_4, and e
 Scan
 ----
 
-The scan ports are on the south edge. ``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``, and no chain mixes the clocks. Chain lengths are given in the run record.
+``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk`` (774 or 775 flops each) and their pins stand on the south edge; chain 7 holds the ring registers on ``ring_clk`` (131 flops) and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage.
 
 In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``scan_en`` also enables the clock gates, so every gated register shifts, and ``test_mode`` passes the reset ports straight to the registers. ``scan_in`` and ``scan_out`` have budgets of 20 ns. In functional operation ``scan_en`` and ``test_mode`` must be 0.
+
+What the timing models leave out
+--------------------------------
+
+- The SRAM macros have typical timing views only. The block's constraints scale their delays by 2.307 at ss and 0.544 at ff with a 10% margin, so every figure that involves a macro path is an estimate.
+- The models' port arcs carry no derates, so the chip applies its own once.
+- The models cover ``func`` only; ``shift`` is given by the flat SDC with the netlist and SPEF.
+- The reset ports' bound in the block's constraints ignores clock latency, while the models' recovery arcs include it.
 
 What the chip provides
 ----------------------
@@ -126,5 +164,5 @@ What the chip provides
 - ``clk`` from the PHY's reference clock at the south edge, and ``ring_clk`` at the north edge, with their resets.
 - The analyzer's trigger lines to ``trig_in`` and ``trig_out`` at the south edge.
 - The ring neighbours at the north edge, with the previous node driving ``ring_in_data`` and ``ring_in_frame`` and the next node taking ``ring_out_data`` and ``ring_out_frame``, both on ``ring_clk``.
-- The supply on the met5 straps.
-- A test controller on the scan ports.
+- The supply on met5 straps that meet the block's straps at its west and east outline.
+- A test controller on the scan ports, at the south edge for chains 0 to 6 and at the north edge for chain 7.

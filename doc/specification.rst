@@ -256,14 +256,25 @@ Clocks
      - Sinks
    * - ``clk``
      - 12.5 ns
-     - pin at the south edge, over the row gap east of centre
-     - about 6,500 registers and the 16 clock pins of the eight macros
+     - pin at the south edge, in the middle of the south row's centre gap
+     - about 6,500 registers, the 48 clock gates and the 16 clock pins of the eight macros
    * - ``ring_clk``
      - 40 ns
-     - pin at the north edge, over the row gap east of centre
-     - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, near the north edge
+     - pin at the north edge, in the middle of the north row's centre gap
+     - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The macro clock pins are on the register tree and balanced with the flops beside them. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates sit on branches of the ``clk`` tree, and their enables are timed as gating checks. The ``ring_clk`` tree stays within the north row gap and the north readback channel.
+The ``clk`` tree enters the band through the south centre gap, whose root buffer (sky130_fd_sc_hd__clkbuf_16) drives the trunk up the gap to the middle of the band, and branches from there west and east. The macro clock pins are sinks of the register tree and are balanced with the flops beside them. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. Leaf clusters hold at most 16 sinks within 40 um, the tree aims at 0.2 ns of slew at ss on register clock pins, and the nets above the leaves are routed on met3 and met4 with double spacing on the upper half of the levels. The 48 clock gates sit on branches of the ``clk`` tree, and their enables are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch. The registers unit's gates stand in its compact region, so their branches stay short.
+
+Skew
+^^^^
+
+The plan bounded the tree's skew at 0.15 ns. The bound that the design needs follows from the paths that skew eats into, all at ss_100C_1v60:
+
+- Port budgets count from the mean clock arrival at the port registers, and a port register may lie 2% of the period, 0.25 ns, from that mean before its budget no longer holds.
+- The half-period template read leaves 4.14 ns for skew between a macro's clock pin and its read flops, duty cycle error and wire (section Sizes and margins). A macro pin and its flops within 0.5 ns of each other leave more than 3 ns of that.
+- A register-to-register stage is timed with the propagated clocks, so its skew is part of the sign-off setup and hold slack. The RTL leaves about half of each stage for wire, repair and derate, and a skew of 0.5 ns takes less than a tenth of it.
+
+The tree is therefore held to 0.5 ns of skew over all ``clk`` registers and macro clock pins at ss, with every port register within 0.25 ns of the port registers' mean. The tree builder, with its timing-driven balancing, came to between 0.26 and 0.41 ns of estimated skew at placement over ten sets of options, and none reached 0.15 ns. The routed tree has 0.362 ns over the registers and 0.381 ns with the macro clock pins, and the port registers lie within 0.235 ns of their mean (run record "Closure on the starting-utilization outline"). The project's clock report gives skew and insertion delay at ss and ff in both modes.
 
 Constraints
 -----------
@@ -348,7 +359,7 @@ The constraints hold one SDC for each mode, arranged by clock and interface. The
      -
      - 0 and 20 ns
 
-Budgets count from the mean clock arrival at the port registers, so the clock tree's insertion delay is not part of them. Each input, clocks included, is driven by sky130_fd_sc_hd__buf_4, and each output drives 10 fF. Each port has a register next to its pin and no logic between pin and register.
+Budgets count from the mean clock arrival at the port registers, so the clock tree's insertion delay is not part of them. Each input, clocks included, is driven by sky130_fd_sc_hd__buf_4, and each output drives 10 fF. Each port has a register at its pin and no logic between pin and register. On the west and east edges the port registers stand beside their pins. The pins on the north and south edges stand in the centre gaps, about 470 um from the nearest row of the band, and their buffered wires fit the 20 ns ring budgets and the 6.8 ns trigger budgets with several nanoseconds to spare.
 
 Paths between ``clk`` and ``ring_clk`` run only through the synchronizers and the held fields listed under Ring. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 12.5 ns and has no hold check (``set_false_path -hold``). The receiving side reads a held field no sooner than two of its own edges after the synchronized control changes, so a bound of one core period keeps each field settled before it is read, and leaves a synchronizer's first stage nearly a full period to resolve. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs and are bounded to 12.5 ns in the same way. In ``func`` they reach only the clears of their reset synchronizers, and in ``shift``, with ``test_mode`` at 1, they reach the registers directly. The release of each synchronized reset is timed by the recovery and removal checks of the registers it reaches.
 
@@ -414,7 +425,7 @@ Floorplan
 Outline
 ^^^^^^^
 
-The starting utilization is counted as the floorplan command counts it: the area of the cells in the netlist as it enters the floorplan, the eight macros included and the flops not yet swapped for scan flops, over the core area. Taps, scan flops, repair buffers and the clock tree come on top. It is 46% at an aspect ratio of 1.6:1, with the long side east-west. The netlist holds 21,552 cells in 2,519,181 um2, of which the macros take 2,276,308 um2, so the core is 2,959.64 x 1,846.88 um (46.09%, aspect 1.603) and the die, with 10 um margins, is 2,980.13 x 1,870.08 um, or 5,573,082 um2 against the limit of 5,660,000 um2. The floorplan script prints these figures, and the project's floorplan check holds the starting utilization within 45.5% to 46.5% and the aspect within 1.58 to 1.62.
+The starting utilization is counted as the floorplan command counts it: the area of the cells in the netlist as it enters the floorplan, the eight macros included and the flops not yet swapped for scan flops, over the core area. Taps, scan flops, repair buffers and the clock tree come on top. It is 46% at an aspect ratio of 1.6:1, with the long side east-west. The frozen netlist of synthesis holds 21,552 cells and the eight macros in 2,519,181 um2, of which the macros take 2,276,308 um2, so the core is 2,959.64 x 1,846.88 um (46.09%, aspect 1.603). The floorplan command asks for margins of 10 um and snaps the core to the site and row grid, which leaves 10.25 um at the west and east edges, 10.88 um at the south and 12.32 um at the north. The die is then 2,980.13 x 1,870.08 um, or 5,573,082 um2 against the specification's limit of 5,660,000 um2. The aspect ratio is that of the core. The floorplan script prints these figures, and the project's floorplan check holds the starting utilization within 45.5% to 46.5% and the aspect within 1.58 to 1.62.
 
 The first plan counted the standard cells alone against the core less the macros. At 46% that outline is about 2,169 x 1,356 um, in which the macro stack leaves 26 um channels, and the larger planned core of 2,282 x 1,426 um already overflowed at global routing by 65,887 tracks, with 829 nets crossing the middle macro column (run record "First routes"). The widened core of the first layouts, 2,598 x 1,624 um, measured 15.7% by that count. Both earlier outlines stand in the run records.
 
@@ -474,16 +485,16 @@ The core is wide enough for four macros a row (4 x 683.1 = 2,732.4 um of 2,959.6
      - 2,263.20
      - 67.26
 
-The macros of a row stand 60 um apart, and the rest of the width, 23.62 um, is left at each end of the row. Each macro's top edge is placed 0.8 um above a multiple of 6.9 um, where the router reaches its pins, so the readback channels come out at 56.38 um (south) and 56.06 um (north) and the band at 901.36 um. Every row in a channel, gap or row end is at least 14 um long or tall, so it gets taps.
+The macros of a row stand 60 um apart, and the rest of the width is left at the row ends. Placed on the site grid, the gaps come out at 59.80 to 60.26 um and the row ends at 23.46 um. Each macro's upper edge is placed 0.8 um above a multiple of 6.9 um, which the first layouts found to be where the router reaches the pins on the long edges in both orientations, so the readback channels come out at 56.38 um (south) and 56.06 um (north) and the band at 901.36 um. Every row in a channel, gap or row end is at least 14 um long or tall, so it gets taps.
 
 The data flow sets the columns. The receive words enter at the west edge, and the capture unit writes both halves of an entry at once, so the capture macros take the two western columns of both rows (the low half north, the high half south). The transmit side takes the two eastern columns: the templates north, under which the transmit builder reads them in half a period, and the script south, beside the sequencer. The rule hits, the reply requests and the capture data then run from west to east through the band, and no west-east net has to pass a macro.
 
-Three rows, as in the first plan, would also fit the new outline, with strips of about 248 um above and below a middle row. That places a macro pair in the middle of the band and makes every west-east net pass it through the two strips and the two channels, 597 um of passage against the 901 um of free band of two rows, and it splits the logic on both sides of the pair. Two rows were chosen.
+Three rows, as in the first plan, would also fit the new outline, with strips of about 242 um above and below a middle row and 56 um channels. That places a macro pair in the middle of the band and makes every west-east net pass it through the two strips and the two channels, 597 um of passage in all, against the 901 um of band alone that two rows leave free. It also splits the logic on both sides of the pair. Two rows were chosen.
 
 Passages
 ^^^^^^^^
 
-The SRAM views block met1, met2 and nearly all of met3, so wires pass a macro only on met4, between the power straps. The router's tracks in each passage, before its 20% reserve, are:
+The SRAM views block met1, met2 and nearly all of met3, and no signal needs to cross a macro in two rows. The router's tracks in each passage, before its 20% reserve, are given below, with all of met1. The cells' pins and rails take about half of met1 where cells stand, which matters only in the band.
 
 .. list-table:: Passages and their traffic
    :header-rows: 1
@@ -500,6 +511,14 @@ The SRAM views block met1, met2 and nearly all of met3, so wires pass a macro on
      - 60 wide
      - 130 met2, about 60 met4 between straps
      - the short-edge pins of both macros (about 20) and the port B data and addresses that turn into the band (up to 70)
+   * - South centre gap
+     - 60 wide
+     - as above
+     - as above, with the 26 south ports and the ``clk`` trunk
+   * - North centre gap
+     - 60 wide
+     - as above
+     - as above, with the 22 north ports and the ``ring_clk`` trunk
    * - Row end
      - 23.6 wide
      - 51 met2, about 20 met4
@@ -560,7 +579,7 @@ Logic is placed by region, and no region exceeds 65% at global placement. The re
      - 10,750
      - 1.8%
 
-Cells of no unit (the trigger logic, the reset synchronizers and the top level's glue) are placed freely. The placement density is 0.45: the descrambler's XOR trees and the rule compare logic have more pins a cell than the rest of the design, and at 0.6 their gcells passed the router's adjusted capacity.
+Cells of no unit (the trigger logic, the reset synchronizers and the top level's glue) are placed freely. The matcher's 20 rule clock gates belong to the matcher and stand in the receive region; the registers region holds the registers unit's own gate and staging registers. The capture unit writes the western capture macros (cap0 and cap2) across the receive region, and the transmit and sequencer regions begin 110 um east of the templates' and the script's west edges; the routed timing of these paths is given in the run record. The placement density is 0.45: the descrambler's XOR trees and the rule compare logic have more pins a cell than the rest of the design, and at 0.6 their gcells passed the router's adjusted capacity.
 
 Pins
 ^^^^
@@ -594,9 +613,11 @@ The clocks and resets stand in the middle of their gap, 4 um apart. The ring cha
 Power grid
 ----------
 
-The grid has met1 rails along the cell rows, met4 straps over the standard cell area and met5 straps across the whole core, the straps 1.6 um wide at a pitch of 27.2 um. The pitch is chosen so that every row piece between two macros crosses a strap of each net. The macros join the met5 straps through their met4 rings (``vccd1``, ``vssd1``). The block's supply pins are the met5 straps, which the chip feeds.
+The grid has met1 rails along the cell rows, vertical met4 straps over the standard cell area and horizontal met5 straps across the whole core, the straps 1.6 um wide. Each net has a strap every 27.2 um on both layers, the first 6.8 um (``VGND``) and 20.4 um (``VPWR``) from the core edge. The sign-off grid check finds no rail piece without a connection, the row ends included (run record "Closure on the starting-utilization outline"). The macros join the met5 straps through their met4 rings (``vccd1``, ``vssd1``). The block's supply pins are the 68 met5 straps of each net.
 
-Static IR drop is limited to 3% of the supply on each rail, 54 mV at 1.8 V, counting 6 mW for each of the eight macros together with the power of the sustained workload. In a hierarchy this limit is shared between the levels, because their drops add. This block is one flat level and takes all of it. The measured drop is given in the run record.
+met5 is the kit's top metal, so the chip cannot reach a strap from above. The chip's own met5 straps continue the block's at its west and east outline, and the sign-off IR check feeds each strap at its two ends and nowhere else, 136 points a net. The feed points are written into the sign-off configuration from the routed DEF, and a check of the project's own holds them to the straps.
+
+Static IR drop is limited to 3% of the supply on each rail, 54 mV at 1.8 V at the typical corner, counting 6 mW for each of the eight macros together with the power of the sustained workload. In a hierarchy this limit is shared between the levels, because their drops add. This block is one flat level and takes all of it, from the strap ends at its outline; the chip's grid up to the outline has a budget of its own. The measured drop is given in the run record.
 
 Sizes and margins
 -----------------

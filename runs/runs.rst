@@ -87,3 +87,21 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0 after detailed route
      - 0 (deck)
      - 361,120
+   * - :doc:`007-closure`, first layout (eight threads)
+     - dd6a5f2
+     - sign-off, 28 passed, electrical failed on a stale pending row
+     - +1.833
+     - 0
+     - 0.127
+     - 9 edges over the reserve, cleared
+     - 0 (deck)
+     - 338,108
+   * - :doc:`007-closure`, final layout
+     - 99f0d4f
+     - sign-off, SIGNOFF PASS, 29 passed
+     - +1.665
+     - 0
+     - 0.109
+     - 0
+     - 0 (deck)
+     - 369,965
