@@ -130,7 +130,7 @@ A selection with a reply enters a reply queue of four entries, each holding the 
 
 At each valid issue cycle with no packet in progress, the transmit builder issues the head of the queue, else a selection arriving in that cycle, else the sequencer's SEND. A packet in progress takes every valid cycle until its last word. A scripted packet counts as started at its first template read, and a data packet's header and payload go as one unit. Port A of the template memory serves reply reads first, then scripted packet reads, then ring writes.
 
-SEND is held while any received header lies between its framing and its selection. The hold (``send_hold``) is ``header_open``, raised by the receive unit no later than two cycles after the framing's EPF is sampled, together with the matcher's ``busy`` in cycle E+5. A scripted packet therefore never starts inside a reply's window, and a reply issued at E+6 meets only a packet that had started before the hold was raised.
+SEND is held while any received header lies between its framing and its selection. The hold (``send_hold``) is ``header_open``, raised by the receive unit in cycle F + 2, two cycles after the edge F that samples the framing's EPF, together with the matcher's ``busy`` in cycle E+5. A scripted packet therefore never starts inside a reply's window, and a reply issued at E+6 meets only a packet that had started before the hold was raised.
 
 Pacing
 ^^^^^^
@@ -779,7 +779,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - workload
      - both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison
    * - replies
-     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a selection meeting a SEND's first read, headers at several points of a scripted packet, rule commits around a matching header, ``PACING`` writes outside 16 to 32
+     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, headers at several points of a scripted packet, rule commits around a matching header, ``PACING`` writes outside 16 to 32
    * - rxerrors
      - CRC-5, CRC-16 and CRC-32 errors, truncated packets, sequence errors, SKP between and inside packets
    * - sequencer

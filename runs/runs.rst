@@ -105,3 +105,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 369,965
+   * - :doc:`008-release`, release run
+     - ea67c8b
+     - sign-off with --release, SIGNOFF PASS, 30 passed
+     - +1.665
+     - 0
+     - 0.109
+     - 0
+     - 0 (deck)
+     - 369,965
