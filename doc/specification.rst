@@ -263,7 +263,7 @@ Clocks
      - pin at the north edge, in the middle of the north row's centre gap
      - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The ``clk`` tree enters the band through the south centre gap, whose root buffer (sky130_fd_sc_hd__clkbuf_16) drives the trunk up the gap to the middle of the band, and branches from there west and east. The macro clock pins are sinks of the register tree and are balanced with the flops beside them. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. Leaf clusters hold at most 16 sinks within 40 um, the tree aims at 0.2 ns of slew at ss on register clock pins, and the nets above the leaves are routed on met3 and met4 with double spacing on the upper half of the levels. The 48 clock gates sit on branches of the ``clk`` tree, and their enables are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch. The registers unit's gates stand in its compact region, so their branches stay short.
+The ``clk`` tree enters through the south centre gap. Its root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the gap to the south edge of the band, where the first two branches stand and divide the tree west and east. The tree builder places the levels below; the tree has no trunk of the project's own along the middle of the band. The macro clock pins are sinks of the register tree and are balanced with the flops beside them. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. Leaf clusters hold at most 16 sinks within 40 um, the tree aims at 0.2 ns of slew at ss on register clock pins, and the nets above the leaves are routed on met3 and met4 with double spacing on the upper half of the levels. The 48 clock gates sit on branches of the ``clk`` tree, and their enables are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch. The registers unit's gates stand in its compact region, so their branches stay short.
 
 Skew
 ^^^^

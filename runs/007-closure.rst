@@ -236,5 +236,6 @@ Not done or unchecked
 ---------------------
 
 - The tree's skew stays above the plan's 0.15 ns. The specification replaces it by the derived bound, which is met.
+- The tree is the builder's, with the settings above: its root stands at the pin in the south channel and its first branches at the band's south edge above the centre gap. A trunk of the project's own along the middle of the band, with buffers placed by the clock tree script, was not built or tried.
 - The macros have typical timing views only, so the SRAM paths and the macro power are estimates.
 - The sign-off DRC deck does not look inside the SRAM macros and checks no density.
