@@ -65,6 +65,7 @@ Open items
 None of these is a check of the sign-off command, and none stands in signoff/pending.
 
 - The clock tree's skew, 0.362 ns at ss, is above the plan's 0.15 ns. The specification derives the bound the design needs, 0.5 ns, which is met.
+- The clock tree is the tree builder's, entered through the south centre gap with resized gates and leaf limits; a trunk of the project's own along the middle of the band was not built. With its own trunk the builder would no longer balance the 48 gated branches against the rest.
 - The SRAM macros have typical timing views only, so every SRAM path and the macro power are estimates.
 - The sign-off DRC deck does not look inside the SRAM macros and checks no density.
 - The replies run with seed 3 repeats the replies run exactly, so no run with scripted traffic has receive gaps inside a header.
