@@ -46,6 +46,19 @@ Rebuilds from clean checkouts
 
 The first rebuild took a clean clone of commit 4ebe143, whose design files are those of the release, with an empty build/ folder, and ran ``make signoff`` and then ``make handoff`` as a new user would, in 47 minutes. Synthesis and layout gave a DEF equal byte for byte to that of the signed-off layout. The sign-off command passed 29 checks with the same figures as the sign-off run (setup +1.6649 ns, hold +0.10864 ns, power 102.5 mW, die 5,573,082 um2) and failed the record check, because runs/signoff.csv at that commit still held the figures of the earlier outline; make then stopped before the project's own scripts. ``make handoff`` built all 13 files. Each text file equals the hand-off of the signed-off layout after its first line, which names the commit, and the GDS has the same 384 cells and the same geometry by KLayout's layout comparison, its bytes differing only in the dates that the writer stamps.
 
+The second rebuild took a clean clone of the release commit 7c847a0 the same way and ended with both make calls passing, in about 62 minutes beside other runs. ``make signoff`` gave SIGNOFF PASS with 30 checks passed, the record check included, and the project's own scripts passed with every planted fault caught:
+
+.. code-block:: text
+
+   SIGNOFF PASS pxe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   21 passed, 0 failed                                        (floorplan check)
+   traces equal: 78105 transmit words, 120 capture entries
+   XCHECK PASS after 1352 core and 423 ring cycles            (RTL and routed netlist)
+   SCAN PASS
+   hold fault cases: caught
+
+Its DEF is equal byte for byte to the signed-off layout's, and of the 92 figures in the sign-off report only the simulation time differs. Every figure in the README's table was compared with this rebuild (setup +1.665 and +8.437 ns, hold +0.109 ns, skew 0.362 ns and port registers within 0.235 ns, insertion 3.66 ns at ss, IR 5.52 mV, power 102.5 mW, die and core, reply and payload cycles, coverage, mutants, traces, scan chains) and each is the same. ``make handoff`` gave hand-off files equal to those of the signed-off layout after their first line, and a GDS with the same cells and geometry.
+
 Not done or unchecked
 ---------------------
 
