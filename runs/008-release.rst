@@ -57,7 +57,7 @@ The second rebuild took a clean clone of the release commit 7c847a0 the same way
    SCAN PASS
    hold fault cases: caught
 
-Its DEF is equal byte for byte to the signed-off layout's, and of the 92 figures in the sign-off report only the simulation time differs. Every figure in the README's table was compared with this rebuild (setup +1.665 and +8.437 ns, hold +0.109 ns, skew 0.362 ns and port registers within 0.235 ns, insertion 3.66 ns at ss, IR 5.52 mV, power 102.5 mW, die and core, reply and payload cycles, coverage, mutants, traces, scan chains) and each is the same. ``make handoff`` gave hand-off files equal to those of the signed-off layout after their first line, and a GDS with the same cells and geometry.
+Its DEF is equal byte for byte to the signed-off layout's, and of the 92 figures in the sign-off report only the simulation time differs. Every figure in the README's table was compared with this rebuild (setup +1.665 and +8.437 ns, hold +0.109 ns, skew 0.362 ns and port registers within 0.235 ns, insertion 3.66 ns at ss and 2.01 ns at tt (``make clock-report-typical`` in the same clone), IR 5.52 mV, power 102.5 mW, die and core, reply and payload cycles, coverage, mutants, traces, scan chains) and each is the same. ``make handoff`` gave hand-off files equal to those of the signed-off layout after their first line, and a GDS with the same cells and geometry.
 
 Not done or unchecked
 ---------------------
