@@ -40,11 +40,19 @@ $(views_work)/abstract.inputs: $(VIEWS_DB) $(PNR_LIBS) FORCE
 	  echo '$(VIEWS_ROUTED) $(PNR_THREADS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the committed views start with a line that names the target, in place of the tool's own
+# arguments: file, comment start, comment end
+define views_first_line
+	@head -n 1 $(1) | grep -qF '$(2) generated-by: ' || { echo "$(1): no generated-by line to replace"; exit 1; }
+	sed -i '1s|.*|$(2) made by make views from $(VIEWS_DB)$(if $(3), $(3))|' $(1)
+endef
+
 $(VIEWS_DIR)/$(PNR_DESIGN).lef $(VIEWS_DIR)/$(PNR_DESIGN).v $(views_spefs) &: $(views_work)/abstract.inputs
 	VIEWS_STEP=abstract $(views_env) \
 	  VIEWS_RC_RULES="$(foreach corner,$(views_corners),$(corner) $(VIEWS_RC_RULES).$(views_rules_$(corner)).calibre)" \
 	  $(LAYPNR) -exit flow/views.tcl > $(views_work)/abstract.log 2>&1 \
 	  || { tail -n 30 $(views_work)/abstract.log; exit 1; }
+	$(call views_first_line,$(VIEWS_DIR)/$(PNR_DESIGN).lef,#)
 
 # one session a corner, so that the fast model never takes the slow corner's delays
 $(views_work)/%.inputs: $(VIEWS_DIR)/$(PNR_DESIGN)_%.spef $(PNR_SRAM_LIB) FORCE
@@ -59,6 +67,7 @@ $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib: $(views_work)/%.inputs
 	  $(LAYPNR) -exit flow/views.tcl > $(views_work)/$*.log 2>&1 \
 	  || { tail -n 30 $(views_work)/$*.log; exit 1; }
 	$(call pnr_unmatched,$(views_work)/$*.log)
+	$(call views_first_line,$@,/*,*/)
 
 # each mode's constraints written out flat from the routed netlist and its parasitics, with
 # every corner in one session of the timer
