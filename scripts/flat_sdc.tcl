@@ -146,7 +146,7 @@ proc comments_above {file line} {
 }
 
 set output [open $::env(SDC_OUT).part w]
-puts $output "# written by scripts/flat_sdc.tcl from constraints/[file tail $source_sdc] on the hand-off netlist and parasitics"
+puts $output "# made by make views, scripts/flat_sdc.tcl from constraints/[file tail $source_sdc] on the hand-off netlist and parasitics"
 set previous {}
 foreach entry $recorded {
   lassign $entry file line text
