@@ -334,7 +334,7 @@ Pacing
 Order on the transmit bus
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A packet, once its first word is scheduled, takes every valid cycle until its last word. A new packet is scheduled in a valid cycle when no packet is in progress, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 2, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected.
+A packet, once its first word is scheduled, takes every valid cycle until its last word. A new packet is scheduled in a valid cycle when no packet is in progress, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 2, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected. A header cut short by a K symbol sampled at edge C (a new framing inside it) is never selected. Its hold ends in cycle C + 1, so a SEND ready in cycle C + 2 is scheduled, unless a header framed since holds it.
 
 Sequencer
 ---------
