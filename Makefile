@@ -12,6 +12,7 @@ include tools/pnr.mk
 include tools/route.mk
 include tools/views.mk
 include scripts/handoff.mk
+include scripts/base_layers.mk
 include tools/eqcheck.mk
 include tools/netsim.mk
 include model/model.mk
@@ -53,11 +54,13 @@ $(PNR_RESULTS)/final.v $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.odb ;
 
 signoff: signoff-run signoff-scripts
 
-signoff-run: synth gds
+# the views go first, since sign-off holds the committed ones equal to them
+signoff-run: synth gds views
 	signoff run $(CONFIG) --out build/signoff/pxe
 
-signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report check-floorplan check-floorplan-fault \
-  check-power-sources check-power-sources-fault
+signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-typical check-floorplan \
+  check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
+  check-decap-fault
 	$(MAKE) netsim $(routed_netsim)
 
 # the feed points of the IR check follow the routed straps
@@ -67,3 +70,8 @@ check-power-sources: $(PNR_RESULTS)/final.def
 
 check-power-sources-fault: $(PNR_RESULTS)/final.def
 	./tests/cases/power_sources_fault/run.sh $(PNR_RESULTS)/final.def
+
+# capacitance of the kit's decap cells at each corner, from the device models
+.PHONY: decap-capacitance
+decap-capacitance:
+	./scripts/decap_capacitance.sh build/decap

@@ -22,7 +22,8 @@ print farad
 .endc
 .end
 DECK
-    farad=$(ngspice -b "$deck" 2>&1 | awk '$1 == "farad" && $2 == "=" {print $3}')
+    # the simulator leaves a model log in its working folder
+    farad=$(cd "$work" && ngspice -b "$(basename "$deck")" 2>&1 | awk '$1 == "farad" && $2 == "=" {print $3}')
     if [ -z "$farad" ]; then
       echo "decap_$size at $corner: no result in the analysis" >&2
       exit 1
