@@ -619,6 +619,120 @@ met5 is the kit's top metal, so the chip cannot reach a strap from above. The ch
 
 Static IR drop is limited to 3% of the supply on each rail, 54 mV at 1.8 V at the typical corner, counting 6 mW for each of the eight macros together with the power of the sustained workload. In a hierarchy this limit is shared between the levels, because their drops add. This block is one flat level and takes all of it, from the strap ends at its outline; the chip's grid up to the outline has a budget of its own. The measured drop is given in the run record.
 
+Spare cells
+-----------
+
+The base layers carry spare gates and flops, so that a logic fix found after the masks are made can be done in metal alone. The spares stand in islands over the logic band, in the readback channels and in the gaps between the macros. Every island holds every spare type, and every logic cell of the routed layout lies within 250 um (Manhattan) of the centre of an island. A logic cell here is any standard cell but taps, fill, decap cells, antenna diodes and the spares themselves. The centre of an island is the mean of its cells' centres, and an island is three rows tall and about 25 um wide.
+
+.. list-table:: Spare types, one of each in every island
+   :header-rows: 1
+
+   * - Type
+     - Kit cell
+     - Fix that it serves
+   * - ``inv``
+     - sky130_fd_sc_hd__inv_2
+     - an inverted condition or enable, a polarity fix
+   * - ``nand2``
+     - sky130_fd_sc_hd__nand2_2
+     - a term added to a control path (with ``inv``, an AND)
+   * - ``aoi21``
+     - sky130_fd_sc_hd__a21oi_2
+     - a qualified term added to a condition, or a NOR2 with A1 tied high
+   * - ``oai21``
+     - sky130_fd_sc_hd__o21ai_2
+     - a term taken from an AND of conditions, or an enable with an override
+   * - ``mux2``
+     - sky130_fd_sc_hd__mux2_2
+     - a choice between the old and the new condition, or a register bit with a hold (its output fed back)
+   * - ``xor2``
+     - sky130_fd_sc_hd__xor2_2
+     - a compare bit, a parity or CRC term, a polarity set by a register
+   * - ``buf``
+     - sky130_fd_sc_hd__buf_4
+     - a slew buffer, a long net split or a short hold delay
+   * - ``dff``
+     - sky130_fd_sc_hd__dfrtp_2
+     - a register bit, with the asynchronous reset of the design's own registers
+   * - ``tie``
+     - sky130_fd_sc_hd__conb_1
+     - the constant on every input of the island's spares, and a high or low input for a fix
+
+The mix has no NOR2 of its own, because an AOI21 with A1 on the tie cell's HI output is one, and the island count that the reach needs leaves room for eight types within the spare count. The drive of 2 (4 for the buffer) lets a spare drive a few loads across its reach without a second buffer. A hold fix of more than one buffer's delay chains the island's ``buf``, ``mux2`` and ``xor2`` (each with its other inputs tied), since the mix holds no delay cell. The flop is a plain flop with reset, like the registers it stands beside, and not a scan flop: a metal-only change cannot stitch a new scan chain, so a bit added from a spare flop stays out of scan, and the integration notes say so.
+
+The spare count is 2% of the synthesized cells, 431 gates and flops for the 21,552 cells of synthesis, with the tie cells counted apart. The reach sets the number of islands, and what the 2% leaves over goes to the density of the logic. The islands are laid out for a reach of 245 um, which leaves 5 um for the moves of legalization and repair:
+
+- The band between the macro rows, 901.36 um tall, has five rows of islands 225.34 um apart, the outer rows at the band's edges. Alternate rows are offset by half a pitch. Between two rows the farthest point lies (pitch / 2 + spacing) / 2 from an island, so the pitch is 493.27 um, six intervals from the core's west edge to its east edge.
+- Each readback channel has a row of islands along its middle, at the pitch that reaches the macros' port B pins on the far side of the channel, 433.6 um, with an island at the centre, where the clock and reset pins stand. The channels hold the repeaters of the readback buses, which run along the core edge between the macros' port B pins and the registers unit, and a hold or slew fix there needs a buffer within reach.
+- Each gap between two macros of a row has an island at its middle. The gaps hold the buffers of the nets that join the band to the channels, about 200 um from both, which no band or channel island reaches.
+- An island whose reach holds no logic cell, macro pin or port that another island does not reach is dropped.
+- The islands with the most logic cell area within their reach get a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``, as long as the spares stay within 2% of the synthesized cells. These lie over the receive, matcher and capture logic in the west, the densest part of the band.
+
+Spares are created after the last global placement and before detailed placement, so that legalization seats them among the logic. Every input of an island's spares, the flop's clock, data and reset included, is tied to the LO output of the island's tie cell. The flops are therefore held in reset, off the clock tree and out of the scan chains. Outputs are left open. Every spare, the tie cells and the tie nets are kept from repair and resizing (dont_touch). The flops need it too, since repair after the tree otherwise sizes them down. A dont_touch flop on a clock net stops the tree builder, but a spare flop's clock pin is on its tie net, which the tree builder never reaches.
+
+The names let an ECO script find the spares by island and type. A spare is ``spare_iNN_TYPE_K`` (island ``NN`` from 00, ``TYPE`` from the table, ``K`` from 0), the tie cell is ``spare_iNN_tie_0`` and its net ``spare_iNN_low``. Islands are numbered from south to north and then from west to east. The spares stay out of the starting utilization, which counts the netlist as it enters the floorplan, as the taps do.
+
+A check of the project's own reads the routed DEF and the routed netlist. It checks the count and the mix of every island, the reach of every logic cell, that every spare input is on its island's tie net and that no spare output has a load, in both files. It fails on a layout with an island removed and on one with a spare input left open. A spare that a later ECO uses is listed by that ECO, and the check leaves it out of the tie and load rules.
+
+Decoupling
+----------
+
+The cells draw the charge of each clock edge from the capacitance between the supply rails near them. Inside the block the grid refills that capacitance quickly: the static drop of 5.52 mV at 56.9 mA (release 1.0) is a grid of about 0.1 ohm, which with a nanofarad gives a time constant of about 0.1 ns. The chip's supply beyond the outline, with its pads and package, has inductance that cannot follow a clock edge, and the block does not know it. Decap cells are therefore placed to hold the droop of one cycle within a target as if all the charge of a cycle came from the capacitance on the block, which makes the budget an upper bound.
+
+The sign-off power of the sustained workload is 102.50 mW, of which the macros take 83.49 mW (run record "Release 1.0"). The cells and the clock tree take 19.01 mW at 1.8 V and 80 MHz, which is a switched capacitance of 73.3 pF a cycle (P / V\ :sup:`2` f), or 132 pC. The clock tree takes 9.49 mW of it and the registers and logic 9.52 mW.
+
+The supply at the cells must not fall below the 1.60 V at which the slow corner is signed off, 11% under the nominal 1.80 V. Static IR drop may take 3% of that, and the supply regulation and the chip's grid up to the outline about 3%. The droop target of one cycle is therefore 5% of the supply, 90 mV. When the switched capacitance C\ :sub:`sw` is charged from the on-die capacitance C\ :sub:`die`, the rail falls by V C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`die`), so a droop of 5% needs C\ :sub:`die` of 19 C\ :sub:`sw`, 1,393 pF.
+
+The cells' own capacitance between the rails comes mainly from the nets that do not switch in a cycle: a net held high couples its capacitance between the rails through its driver's on transistor, and a net held low adds nothing. The sign-off extraction of release 1.0 gives 434.5 pF of wire capacitance at the typical corner. Half of the non-switching share, 0.5 x (434.5 - 73.3) = 181 pF, is counted as the cells' own. Pin capacitance and the wells are left out, which keeps the budget on the safe side. The decap cells must then add 1,212 pF.
+
+.. list-table:: Decap cells, capacitance between the rails at tt_025C_1v80 and 1.8 V
+   :header-rows: 1
+
+   * - Kit cell
+     - Width (um)
+     - Gate area (um2)
+     - fF
+     - fF/um2 of row
+   * - sky130_fd_sc_hd__decap_12
+     - 5.52
+     - 6.72
+     - 51.7
+     - 3.44
+   * - sky130_fd_sc_hd__decap_8
+     - 3.68
+     - 4.10
+     - 31.7
+     - 3.17
+   * - sky130_fd_sc_hd__decap_6
+     - 2.76
+     - 2.80
+     - 21.7
+     - 2.89
+   * - sky130_fd_sc_hd__decap_4
+     - 1.84
+     - 1.49
+     - 11.8
+     - 2.36
+   * - sky130_fd_sc_hd__decap_3
+     - 1.38
+     - 0.84
+     - 6.8
+     - 1.81
+
+Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,212 pF would take 23,400 decap_12 cells, or 352,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout holds about 37,000 decap cells in about 380,000 um2.
+
+The budget is placed before detailed routing, after the clock tree and the repair at global routing, in the order of the charge drawn:
+
+- The clock tree's share, 49.9% or 605 pF, goes beside the cells that drive clock nets (the tree's buffers and inverters and the clock gates, found by tracing from the clock ports), each taking a part in proportion to the clock pins that it drives, in free sites within 20 um and three rows of it, nearest first.
+- The logic's share, 607 pF, goes into bins of 50 x 50 um in the order of their logic cell density, each bin taking a part in proportion to its logic cell area, so the receive and matcher logic in the west comes first.
+- What the first two could not place goes where bins have room, in the same order, until the total reaches the budget.
+
+Decap cells never take more than half of a bin's free row area, so that every register region keeps room beside it for the buffers of a later ECO, and fill after routing takes the rest as before. Where a bin is full, its share goes to the bins after it, so a dense region can end below its share and the total still meets the budget.
+
+Decap cells have only supply pins, so they stay out of the logical netlists (the routed netlist for simulation and equivalence, and the hand-off netlist), like fill and taps. The layout database, the GDS and the sign-off LVS hold them. A check of the project's own reports the capacitance placed by region against each region's share, and fails when the total falls short of the budget, when a decap cell is off a row site or in the netlist with a signal, or when a bin holds more than half of its free area in decap cells. It fails on a layout with decap cells removed.
+
+The macros take 83.49 mW in the sign-off power, about 10.4 mW each or 40 pF a cycle, through their own met4 rings from the met5 straps and not through the cells' rails. Their own capacitance is not given in their views, so no decap budget is set for them, and the droop inside a macro is not estimated.
+
 Sizes and margins
 -----------------
 
@@ -779,7 +893,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - workload
      - both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison
    * - replies
-     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, headers at several points of a scripted packet, rule commits around a matching header, ``PACING`` writes outside 16 to 32
+     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header, ``PACING`` writes outside 16 to 32
    * - rxerrors
      - CRC-5, CRC-16 and CRC-32 errors, truncated packets, sequence errors, SKP between and inside packets
    * - sequencer
@@ -794,8 +908,10 @@ The self-checking testbench is written from this specification and the Foreshore
      - ring reset in mid-traffic and at each handshake phase with a write and with a read open, an access in the first ring cycle after release
    * - framing
      - framing sequences back to back, each truncating the packet before it, and the receive corner cases of aborted and short payloads
-   * - rxerrors and replies with other seeds
-     - the same runs at other lane alignments and receive gaps
+   * - rxerrors with seed 2
+     - the same run at other lane alignments and receive gaps
+   * - replies with seed 3
+     - the replies run, then 360 headers at N = 32, 25 and 16 with receive gaps inside them placed by the seed, some cut short by a new framing and some with a bad CRC, while a script keeps sending header, data and link packets, so that the hold, the reply queue and reply latency meet receive gaps
 
 The testbench prints two figures, which the locked limits hold:
 

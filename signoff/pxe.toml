@@ -32,6 +32,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 6.25]
 
+# the small hand-off views are committed, and must equal what make views builds from the layout
+[[rebuilt]]
+committed = "views/pxe.lef"
+built = "build/views/pxe.lef"
+
+[[rebuilt]]
+committed = "views/pxe_*.lib"
+built = "build/views/pxe_*.lib"
+
+[[rebuilt]]
+committed = "views/pxe_*.sdc"
+built = "build/views/pxe_*.sdc"
+
 [[timing.macro_pin]]
 name = ["u_*_ram.u_macro_*/addr0*", "u_*_ram.u_macro_*/wmask0*", "u_*_ram.u_macro_*/addr1*"]
 reason = "The SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches. The view was characterised at that slew only, and the constraints hold the pins to their own limit."
