@@ -75,3 +75,12 @@ check-power-sources-fault: $(PNR_RESULTS)/final.def
 .PHONY: decap-capacitance
 decap-capacitance:
 	./scripts/decap_capacitance.sh build/decap
+
+# the committed abstract against another build's, such as the previous release's
+.PHONY: compare-abstract compare-abstract-fault
+compare-abstract:
+	@test -n "$(LEF_BEFORE)" || { echo "give LEF_BEFORE, the abstract to compare with"; exit 1; }
+	python3 scripts/compare_abstracts.py $(LEF_BEFORE) views/pxe.lef
+
+compare-abstract-fault:
+	./tests/cases/abstract_change/run.sh views/pxe.lef build/abstract_change
