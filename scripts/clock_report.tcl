@@ -228,20 +228,24 @@ foreach line $extremes {
 puts "mean and skew are over the registers, gates gives the mean arrival at the clock gates,"
 puts "and port_max is the largest distance of a port register from the registers' mean"
 
-# placed cells with scan flops, no taps, fill or diodes, over the core less the macros; the
-# starting utilization of the floorplan counts the synthesized netlist with the macros instead
+# placed cells with scan flops, no taps, fill, diodes or decaps, over the core less the macros;
+# the starting utilization of the floorplan counts the synthesized netlist with the macros instead
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
 set cell_area 0.0
+set decap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match *__decap_* [$master getName]]} {
+    set decap_area [expr {$decap_area + $area}]
   } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "placed cells %.1f %%: %.0f um2 over %.0f um2 of core less macros" \
-  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
+set free_area [expr {$core_area - $macro_area}]
+puts [format "placed cells %.1f %%: %.0f um2 over %.0f um2 of core less macros, decap cells %.1f %% more" \
+  [expr {100.0 * $cell_area / $free_area}] $cell_area $free_area [expr {100.0 * $decap_area / $free_area}]]
