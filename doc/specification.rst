@@ -665,7 +665,7 @@ The spare count is 2% of the synthesized cells, 431 gates and flops for the 21,5
 - The band between the macro rows, 901.36 um tall, has five rows of islands 225.34 um apart, the outer rows at the band's edges. Alternate rows are offset by half a pitch. Between two rows the farthest point lies (pitch / 2 + spacing) / 2 from an island, so the pitch is 493.27 um, six intervals from the core's west edge to its east edge.
 - Each readback channel has a row of islands along its middle, at the pitch that reaches the macros' port B pins on the far side of the channel, 433.6 um, with an island at the centre, where the clock and reset pins stand. The channels hold the repeaters of the readback buses, which run along the core edge between the macros' port B pins and the registers unit, and a hold or slew fix there needs a buffer within reach.
 - Each gap between two macros of a row has an island at its middle. The gaps hold the buffers of the nets that join the band to the channels, about 200 um from both, which no band or channel island reaches.
-- An island whose reach holds no logic cell, macro pin or port that another island does not reach is dropped.
+- An island whose reach holds no logic cell, macro pin or port that another island does not reach is dropped. This drops the islands of the two centre gaps, whose cells the band and channel islands at the centre line reach.
 - The islands with the most logic cell area within their reach get a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``, as long as the spares stay within 2% of the synthesized cells. These lie over the receive, matcher and capture logic in the west, the densest part of the band.
 
 Spares are created after the last global placement and before detailed placement, so that legalization seats them among the logic. Every input of an island's spares, the flop's clock, data and reset included, is tied to the LO output of the island's tie cell. The flops are therefore held in reset, off the clock tree and out of the scan chains. Outputs are left open. Every spare, the tie cells and the tie nets are kept from repair and resizing (dont_touch). The flops need it too, since repair after the tree otherwise sizes them down. A dont_touch flop on a clock net stops the tree builder, but a spare flop's clock pin is on its tie net, which the tree builder never reaches.
