@@ -368,3 +368,117 @@ The new floorplan was reviewed by reading only, by a reviewer with no part in it
      - This section and the findings above were added, and the states of L1, R10, V3 and V4 updated.
      - this table
      - fixed
+
+Findings of the release 1.0 review
+----------------------------------
+
+Release 1.0 was read as landed, with one rebuild of ``make signoff`` from a clean checkout, and five findings followed. Release 1.1 answers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The base layers hold no spare cells, so a logic fix found after the masks are made (an inverted condition, a missing term in a control path, a hold buffer) needs every layer again.
+     - serious
+     - Islands of spare gates and flops over the logic, inputs tied, named for an ECO script, recorded in the specification (section Spare cells) and the integration notes.
+     - the project's spare check on the routed DEF and netlist with its fault case, and the whole sign-off run
+     - passes: 428 spares and 51 tie cells in 51 islands, every logic cell within 242.7 um of a complete island, every input tied and every output open in the DEF and the netlist, the fault case caught, and the sign-off run passes (run record "Spare cells and decoupling")
+   * - P2
+     - The block has no decoupling cells, only fill. Its logic and clock switch about 73 pF a cycle, with nothing intended to hold the supply between the straps. Decaps placed after routing can break spacing to wires.
+     - serious
+     - Decap cells placed before detailed routing to a budget derived in the specification (section Decoupling), beside the clock tree and the densest logic first.
+     - the project's decap check with its fault case, sign-off placement, DRC and LVS
+     - passes: 1,212.005 pF in 37,359 decap cells against the 1,212 pF budget, the decap check passes 4 of 4 items and its fault case is caught, and sign-off placement, DRC and LVS pass (run record "Spare cells and decoupling")
+   * - P3
+     - The replies run with seed 3 repeats the replies run exactly, since that test never turns receive gaps on, so no run has receive gaps inside a header under scripted traffic.
+     - minor
+     - The run with a seed of its own adds 360 headers with receive gaps inside them placed by the seed, some cut short and some with a bad CRC, while a script keeps sending.
+     - testbench run replies with seed 3, and a planted hold that drops during receive gaps inside a header, which only that run catches
+     - passes: no RTL fault found, 148 headers with gaps inside, 101 replies to them, and the planted fault fails the run
+   * - P4
+     - The SEND hold window check covers whole headers only, so a header cut short by a new framing is not checked.
+     - minor
+     - The window assertion covers a cut header up to cycle C + 1, and a directed phase of run replies checks the cycles around the cut. The interface states the rule.
+     - testbench runs replies and replies with seed 3, with planted holds released one cycle early and held one cycle late for cut headers, and the two planted F + 2 faults of ``make netsim-hold-fault``
+     - passes: each planted fault fails both replies runs
+   * - P5
+     - The hand-off views are built, not committed, so the chip can take them only by rebuilding the block.
+     - minor
+     - The LEF, the Liberty models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 and the flat SDC of each mode are committed under views/, each starting with a line that names ``make views``.
+     - the sign-off rebuilt check
+     - passes: the rebuilt check, 6 of 6 items (run record "Spare cells and decoupling")
+
+Review of the spare and decap plan
+----------------------------------
+
+The plan of the spare cells and the decoupling was reviewed by reading only, by a reviewer with no part in it, given the requirements, the specification and this table. The cases and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - The lattice of the first plan, five band rows and a row in each channel for a reach of 235 um, needs 54 islands of nine spares, 486 in all, above the 400 to 450 asked for, and leaves nothing for the density of the logic.
+     - serious
+     - The islands are laid out for 245 um, each channel row has its island at the centre and reaches the macros' pins across the channel, and the mix has eight types: a NOR2 is an AOI21 with one input tied high. Islands that reach nothing of their own are dropped, and the densest get a second set of five.
+     - the project's spare check (count, mix and reach)
+     - passes: 428 spares (1.99%) in 51 islands, count and mix pass (run record "Spare cells and decoupling")
+   * - S2
+     - The gaps between the macros hold buffers about 208 um from the band edge and 237 um from a channel row, which no band or channel island reaches at 235 um, and reach measured to an island's centre ignores where its cells stand.
+     - serious
+     - Each gap gets an island at its middle unless the channel islands reach its cells. Reach is measured on the routed layout to the centre of an island, whose cells stand in three rows about 25 um wide.
+     - the project's spare check (reach, and the places of the island centres)
+     - passes: the worst logic cell lies 242.7 um from a complete island, with four gap islands (run record "Spare cells and decoupling")
+   * - S3
+     - "Decap cells stay out of the netlists" would make LVS fail, since each decap is two transistors.
+     - serious
+     - Decap cells stay out of the logical netlists only (simulation, equivalence, hand-off Verilog). The layout database, the GDS and the sign-off LVS hold them.
+     - sign-off LVS
+     - passes: sign-off LVS, 10 of 10 items, with the decap cells in the GDS (run record "Spare cells and decoupling")
+   * - S4
+     - After a metal-only ECO a used spare has its inputs off the tie net and a loaded output, so the spare check fails every ECO database.
+     - serious
+     - The check reads a list of the spares that an ECO uses (``SPARES_USED``) and leaves them out of the tie and load rules. The ECO keeps that list with its patch.
+     - the project's spare check
+     - fixed in the check. The mix and reach of an island whose spare is used are judged by the ECO's own configuration, not yet written.
+   * - S5
+     - The densest bins cannot take their share within the half-area limit, the clock share has no spill rule, and a check of the total alone would pass a shortfall in one region.
+     - minor
+     - Every share that does not fit spills to the bins with room, in order of density, until the total meets the budget. The check and the placement step print each region's capacitance, and the step prints each region's share beside it.
+     - the project's decap check and the layout log
+     - partly open: the total of 1,212.0 pF meets the budget, while the registers region holds 84.5 pF of its 105.9 pF share, and the check judges the total only (run record "Spare cells and decoupling")
+   * - S6
+     - The grid inside the outline refills the on-die capacitance within about 0.1 ns, so the droop premise holds only for what lies beyond the outline, and the macro power per macro was stated as 6 mW where sign-off gives 10.4 mW.
+     - minor
+     - The specification states the mechanism (the chip's inductance beyond the outline), calls the budget an upper bound, and gives the macros' 83.49 mW.
+     - the specification, section Decoupling
+     - fixed in the specification
+   * - S7
+     - A buf_4 gives about 50 ps of hold delay at ff, so a hold fix of 0.1 ns needs the buffers of two or three islands.
+     - minor
+     - No delay cell is added, since the reach sets the island count and the count is held to 2%. A longer hold fix chains the island's buffer, mux and XOR, each with its other inputs tied.
+     - the specification, section Spare cells
+     - open: the hold delay of such a chain is not measured
+   * - S8
+     - The reason given for leaving the spare flops free of dont_touch does not hold, because their clock pin is on the tie net, and repair can resize them.
+     - minor
+     - The flops are dont_touch too. Repair had sized them down to dfrtp_1 in a trial layout, and the tree builder ran with them held.
+     - the finishing stage, which fails when a spare has another kit cell, and the project's spare check (mix)
+     - passes: every spare keeps its kit cell at the finishing stage, and the spare check's mix passes (run record "Spare cells and decoupling")
+   * - S9
+     - The review table has no rows for findings P1 and P2.
+     - minor
+     - The findings of the release 1.0 review are the section above.
+     - this table
+     - fixed

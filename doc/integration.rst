@@ -1,12 +1,12 @@
 Foreshore-PXE integration notes
 ===============================
 
-Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four, and the block runs at 80 MHz on ``clk`` and 25 MHz on ``ring_clk``. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking. The figures below are those of the run record "Closure on the starting-utilization outline" (commit 99f0d4f).
+Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four, and the block runs at 80 MHz on ``clk`` and 25 MHz on ``ring_clk``. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking. The figures below are those of release 1.1, whose layout adds spare and decap cells to that of release 1.0 and keeps its outline, pins, macro placement and power grid.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``).
+``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/, so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +20,23 @@ Hand-off views
      - the routed block with the macros merged
      -
    * - LEF
-     - ``pxe.lef``
+     - ``pxe.lef``, also views/pxe.lef
      - outline, signal pins, supply pins on met5
      -
    * - Liberty
-     - ``pxe_CORNER.lib``
+     - ``pxe_CORNER.lib``, also in views/
      - timing model of the ports, with the clock insertion to the port registers
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    * - Netlist
      - ``pxe.v``
-     - Verilog of the routed block, scan included, without fillers and taps
+     - Verilog of the routed block, scan and spare cells included, without fill, taps and decap cells
      -
    * - SPEF
      - ``pxe_CORNER.spef``
      - extracted parasitics of the routed block
      - max RC with the slow corner, nominal with the typical, min RC with the fast
    * - SDC
-     - ``pxe_MODE.sdc``
+     - ``pxe_MODE.sdc``, also in views/
      - the block's constraints, flat
      - ``func``, ``shift``
    * - IHP reference netlist
@@ -48,7 +48,7 @@ Hand-off views
      - traces of the sustained workload, IHP reference netlist against the routed sky130 netlist
      -
 
-Each file begins with a comment line that names the make target that made it and the commit of the checkout. The GDS has no comments, so ``MANIFEST`` lists the SHA-256 and the maker of every file.
+Each file in build/handoff/ begins with a comment line that names the make target that made it and the commit of the checkout. The GDS has no comments, so ``MANIFEST`` lists the SHA-256 and the maker of every file.
 
 Each Liberty model is written with one corner loaded, and from constraints without driving cells, so that the chip's own input drivers are not counted twice. The macros have typical timing views only, so the timing figures that involve them are estimates (Foreshore-PXE specification, section Derates). The models' port arcs carry no derates, so the chip applies its own once. They model ``func`` only. The LEF abstract obstructs met1 to met5 over the whole block, with the supply pins on met5.
 
@@ -114,7 +114,7 @@ Clocks and resets
 
 ``clk`` must be derived from the PHY's reference clock, so that the pacing of the transmit bus can match the line. ``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
 
-.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires)
+.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires, release 1.1)
    :header-rows: 1
 
    * - Clock
@@ -122,13 +122,13 @@ Clocks and resets
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.660 ns, skew 0.362 ns
-     - 2.006 ns, skew 0.164 ns
-     - 1.335 ns, skew 0.100 ns
+     - 3.623 ns, skew 0.333 ns
+     - 1.985 ns, skew 0.159 ns
+     - 1.320 ns, skew 0.100 ns
    * - ``ring_clk``
-     - 1.290 ns, skew 0.031 ns
-     - 0.704 ns, skew 0.021 ns
-     - 0.467 ns, skew 0.015 ns
+     - 1.326 ns, skew 0.044 ns
+     - 0.725 ns, skew 0.028 ns
+     - 0.480 ns, skew 0.019 ns
 
 The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner.
 
@@ -144,9 +144,41 @@ Each input, clocks included, is timed as driven by sky130_fd_sc_hd__buf_4, and e
 Scan
 ----
 
-``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk`` (774 or 775 flops each) and their pins stand on the south edge; chain 7 holds the ring registers on ``ring_clk`` (131 flops) and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage.
+``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk`` (774 or 775 flops each) and their pins stand on the south edge; chain 7 holds the ring registers on ``ring_clk`` (131 flops) and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage. The 55 spare flops are in no chain.
 
 In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``scan_en`` also enables the clock gates, so every gated register shifts, and ``test_mode`` passes the reset ports straight to the registers. ``scan_in`` and ``scan_out`` have budgets of 20 ns. In functional operation ``scan_en`` and ``test_mode`` must be 0.
+
+Spare cells and decoupling
+--------------------------
+
+The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures.
+
+The spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The four islands with the most logic within their reach, over the receive, matcher and capture logic in the west, hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 428 spares and 51 tie cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Islands
+     - Position
+   * - Logic band
+     - 33
+     - five rows 225.34 um apart, the outer ones at the band's edges, 493.27 um apart along a row, alternate rows offset by half that
+   * - South readback channel
+     - 7
+     - along its middle, 433.6 um apart, one at the core's centre line
+   * - North readback channel
+     - 7
+     - along its middle, 433.9 um apart, one at the core's centre line
+   * - Gaps between macros
+     - 4
+     - at the middle of the west and east gaps of each row (the centre gaps' cells are reached from the band and channel islands)
+
+Every logic cell lies within 250 um (Manhattan) of the centre of an island. ``make check-spares`` prints each island's centre and contents.
+
+A spare is ``spare_iNN_TYPE_K``, its island's tie cell ``spare_iNN_tie_0`` (sky130_fd_sc_hd__conb_1) and the tie net ``spare_iNN_low``. Every input of a spare is on that net, outputs are open, and the flops (sky130_fd_sc_hd__dfrtp_2) have clock, data and reset tied low, so they are held in reset, off the clock tree and out of the scan chains. A metal-only change takes the spares of the island nearest the fix, disconnects the inputs it needs from the tie net, connects them and the output to the fix's nets, and reroutes only metal and vias. A high input is taken from the tie cell's HI pin, which is open. A register bit made from a spare flop is not in a scan chain. The change lists the spares it uses, one name a line, and ``make check-spares SPARES_USED=FILE`` leaves them out of the tie and load rules. Every spare, tie cell and tie net is dont_touch in the layout database, so repair and resizing leave them alone.
+
+The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,212 pF between the rails, about 37,000 cells, half of it beside the clock buffers and clock gates and half over the logic in order of its density. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
 
 What the timing models leave out
 --------------------------------

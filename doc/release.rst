@@ -1,10 +1,95 @@
-Foreshore-PXE release 1.0
-=========================
+Foreshore-PXE releases
+======================
 
-Release 1.0 hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. Its figures are those of the routed design of commit 99f0d4f (run record "Closure on the starting-utilization outline"), and the release itself is the commit that adds this note. Later commits that change no design file leave the figures as they are.
+Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. A release is the commit that adds its section here, and every release stays buildable from its commit with ``make signoff`` and ``make handoff``.
 
-Sign-off
---------
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout of commit
+     - Release run
+   * - 1.1
+     - the commit that adds this section
+     - 0dc98c0, with the views of 89631cc
+     - RELEASE_RUN_11
+   * - 1.0
+     - 7c847a0
+     - 99f0d4f
+     - ``signoff run --release`` at ea67c8b, SIGNOFF PASS, 30 checks (run record "Release 1.0")
+
+Release 1.1
+-----------
+
+Release 1.1 readies the base layers for production. It adds spare gates and flops and decap cells to the layout of release 1.0, commits the small hand-off views, and extends the testbench. The RTL (frozen at 19ffd13), the synthesized netlist, the outline, the pins, the macro placement, the power grid and the targets are those of release 1.0.
+
+What changed from release 1.0:
+
+- 428 spare gates and flops, 1.99% of the synthesized cells, in 51 islands with a tie cell each, every logic cell within 250 um of an island that holds every type (Foreshore-PXE specification, section Spare cells; integration notes, section Spare cells and decoupling).
+- 37,359 decap cells of 1,212 pF in all, placed before detailed routing beside the clock tree and the densest logic first (specification, section Decoupling).
+- The LEF, the Liberty models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 and the flat SDC of ``func`` and ``shift`` are committed under views/, and sign-off holds them equal to ``make views``. Their outline, pins and layers are those of release 1.0.
+- The replies run with seed 3 has receive gaps inside headers under scripted traffic, and the SEND hold window check covers headers cut short by a new framing (review findings P3 and P4). No RTL fault was found, so the RTL is unchanged.
+- Own checks of the spare islands, the decap cells and the abstract against another build, each with its fault case.
+
+Sign-off of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on the routed design of commit 0dc98c0 ended SIGNOFF PASS, with 30 checks of the sign-off command passed, the rebuilt check of the committed views among them, and the project's own scripts passed on the routed netlist with every fault case caught (run record "Spare cells and decoupling"). RELEASE_SENTENCE
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ss_100C_1v60, ``func`` and ``shift``
+     - +1.695 ns, +5.847 ns
+   * - Hold slack, ff_n40C_1v95, both modes
+     - +0.113 ns
+   * - Core and die
+     - 2,959.64 x 1,846.88 um, 2,980.13 x 1,870.08 um (5,573,082 um2)
+   * - Starting utilization
+     - 46.09%
+   * - Clock insertion delay and skew at ss
+     - 3.62 ns, 0.333 ns
+   * - Static IR drop, fed at the strap ends
+     - 5.50 mV, 0.31%
+   * - Power on the sustained workload
+     - 101.6 mW (83.5 mW in the macros, an estimate)
+   * - Reply and payload cycles
+     - 12 (13 at most) and 128
+   * - IHP and sky130 traces
+     - equal, 78,105 transmit words and 120 capture entries
+   * - Spare cells
+     - 428 in 51 islands, reach 242.7 um at most
+   * - Decap cells
+     - 37,359, 1,212 pF
+
+Hand-off files of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The files are those of release 1.0. ``pxe.lef``, the three ``pxe_CORNER.lib`` and the two ``pxe_MODE.sdc`` are also committed under views/, each starting with a line that names ``make views``. The netlist ``pxe.v`` holds the spare cells and leaves out fill, taps and decap cells.
+
+Open items of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+None of these is a check of the sign-off command, and signoff/pending is empty.
+
+- The clock tree is the tree builder's, and its latency moves by up to 1 ns with small changes of the placement it starts from (run record "Spare cells and decoupling"). This layout drew a tree as good as release 1.0's, which is not designed.
+- The clock tree's skew, 0.333 ns at ss, is above the plan's 0.15 ns. The specification derives the bound the design needs, 0.5 ns, which is met.
+- The spare mix holds no NOR2 of its own (an AOI21 with a high input serves) and no delay cell, and the hold delay of a chain of spares is not measured.
+- The decap budget rests on a charge-sharing estimate, not on a transient analysis, and the macros' own decoupling is not known. The decap check holds the total to the budget and not each region to its share.
+- The SRAM macros have typical timing views only, so every SRAM path and the macro power are estimates.
+- The sign-off DRC deck does not look inside the SRAM macros and checks no density.
+- The model checks leave out what the specification lists under Model check.
+
+Release 1.0
+-----------
+
+Release 1.0 hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. Its figures are those of the routed design of commit 99f0d4f (run record "Closure on the starting-utilization outline"), and the release is commit 7c847a0, from which ``make signoff`` rebuilds it.
+
+Sign-off of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make signoff`` on the routed design of commit 99f0d4f ended SIGNOFF PASS, with all 29 checks of the sign-off command passed, and the project's own scripts passed on the routed netlist. The release run, ``signoff run signoff/pxe.toml --release`` on the same layout at commit ea67c8b, ended SIGNOFF PASS with 30 checks passed, the record check included, and nothing open (run record "Release 1.0"). The rebuilds from clean checkouts are recorded there too.
 
@@ -32,8 +117,8 @@ Sign-off
    * - IHP and sky130 traces
      - equal, 78,105 transmit words and 120 capture entries
 
-Hand-off files
---------------
+Hand-off files of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make handoff`` builds them into build/handoff/, each with a first line that names the target that made it and the commit, and ``MANIFEST`` gives the SHA-256 of each. The Foreshore-PXE integration notes, section Hand-off views, describe them and their check.
 
@@ -59,8 +144,8 @@ Hand-off files
    * - ``pxe_traces.txt``
      - the trace comparison of the sustained workload, IHP reference against the routed sky130 netlist
 
-Open items
-----------
+Open items of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 None of these is a check of the sign-off command, and none stands in signoff/pending.
 

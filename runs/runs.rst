@@ -114,3 +114,21 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 369,965
+   * - :doc:`009-spares-decap`, trial with 60 islands (scratch build)
+     - flow of 0dc98c0 with a 235 um lattice and nine types
+     - finishing stage, not signed off
+     - +0.278 (flow)
+     - 0
+     - 0.119 (flow)
+     - 0 after detailed route
+     - 0 (router)
+     - not measured
+   * - :doc:`009-spares-decap`, final layout
+     - 0dc98c0, views of 89631cc
+     - sign-off, SIGNOFF PASS, 30 passed
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793

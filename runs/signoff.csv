@@ -2,16 +2,16 @@ name,figure,value
 pxe,bench_payload_cycles,128
 pxe,bench_reply_cycles,12
 pxe,bench_ring_service_cycles,55
-pxe,cell_area_um2,369965
+pxe,cell_area_um2,375793
 pxe,core_area_um2,5.4661e+06
 pxe,die_area_um2,5.57308e+06
-pxe,excepted_endpoints,8098
+pxe,excepted_endpoints,8096
 pxe,exceptions,10
-pxe,hold_slack_ns,0.108638
+pxe,hold_slack_ns,0.113304
 pxe,max_delays_ns,12.5
 pxe,period_ns,12.5
-pxe,power_mw,102.502
-pxe,setup_slack_ns,1.66492
+pxe,power_mw,101.64
+pxe,setup_slack_ns,1.69539
 pxe,synth_cells,21552
-pxe,timed_endpoints,31025
-pxe,wire_length_um,2.81617e+06
+pxe,timed_endpoints,31024
+pxe,wire_length_um,2.81906e+06
