@@ -437,7 +437,7 @@ The plan of the spare cells and the decoupling was reviewed by reading only, by 
    * - S2
      - The gaps between the macros hold buffers about 208 um from the band edge and 237 um from a channel row, which no band or channel island reaches at 235 um, and reach measured to an island's centre ignores where its cells stand.
      - serious
-     - Each gap gets an island at its middle unless the channel islands reach its cells. Reach is measured on the routed layout to the centre of an island, whose cells stand in three rows about 25 um wide.
+     - Each gap gets an island at its middle unless the channel islands reach its cells. Reach is measured on the routed layout to the centre of an island, whose cells are placed in three rows about 25 um wide and spread by legalization over up to 60 um in the most crowded places.
      - the project's spare check (reach, and the places of the island centres)
      - passes: the worst logic cell lies 242.7 um from a complete island, with four gap islands (run record "Spare cells and decoupling")
    * - S3

@@ -622,7 +622,7 @@ Static IR drop is limited to 3% of the supply on each rail, 54 mV at 1.8 V at th
 Spare cells
 -----------
 
-The base layers carry spare gates and flops, so that a logic fix found after the masks are made can be done in metal alone. The spares stand in islands over the logic band, in the readback channels and in the gaps between the macros. Every island holds every spare type, and every logic cell of the routed layout lies within 250 um (Manhattan) of the centre of an island. A logic cell here is any standard cell but taps, fill, decap cells, antenna diodes and the spares themselves. The centre of an island is the mean of its cells' centres, and an island is three rows tall and about 25 um wide.
+The base layers carry spare gates and flops, so that a logic fix found after the masks are made can be done in metal alone. The spares stand in islands over the logic band, in the readback channels and in the gaps between the macros. Every island holds every spare type, and every logic cell of the routed layout lies within 250 um (Manhattan) of the centre of an island. A logic cell here is any standard cell but taps, fill, decap cells, antenna diodes and the spares themselves. The centre of an island is the mean of its cells' centres. An island is placed as three rows about 25 um wide, and legalization spreads the most crowded islands over up to 60 um.
 
 .. list-table:: Spare types, one of each in every island
    :header-rows: 1
