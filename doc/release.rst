@@ -13,7 +13,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
    * - 1.1
      - the commit that adds this section
      - 0dc98c0, with the views of 89631cc
-     - RELEASE_RUN_11
+     - ``signoff run --release`` at 3d95c41, SIGNOFF PASS, 31 checks (run record "Release 1.1")
    * - 1.0
      - 7c847a0
      - 99f0d4f
@@ -35,7 +35,7 @@ What changed from release 1.0:
 Sign-off of release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``make signoff`` on the routed design of commit 0dc98c0 ended SIGNOFF PASS, with 30 checks of the sign-off command passed, the rebuilt check of the committed views among them, and the project's own scripts passed on the routed netlist with every fault case caught (run record "Spare cells and decoupling"). RELEASE_SENTENCE
+``make signoff`` on the routed design of commit 0dc98c0 ended SIGNOFF PASS, with 30 checks of the sign-off command passed, the rebuilt check of the committed views among them, and the project's own scripts passed on the routed netlist with every fault case caught (run record "Spare cells and decoupling"). The release run, ``signoff run signoff/pxe.toml --release`` on the same layout at commit 3d95c41, ended SIGNOFF PASS with 31 checks passed, the rebuilt and record checks included, and nothing open (run record "Release 1.1"). The rebuilds from clean checkouts are recorded there too.
 
 .. list-table::
    :header-rows: 1

@@ -132,3 +132,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`010-release-1-1`, release run
+     - 3d95c41
+     - sign-off with --release, SIGNOFF PASS, 31 passed
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793
