@@ -1,7 +1,7 @@
 Foreshore-PXE releases
 ======================
 
-Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. A release is the commit that adds its section here, and every release stays buildable from its commit with ``make signoff`` and ``make handoff``.
+Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. A release is the commit that added its section here, and every release stays buildable from its commit with ``make signoff`` and ``make handoff``. Later commits that change no design file leave the figures as they are.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 1.1
-     - the commit that adds this section
+     - be97756
      - 0dc98c0, with the views of 89631cc
      - ``signoff run --release`` at 3d95c41, SIGNOFF PASS, 31 checks (run record "Release 1.1")
    * - 1.0
