@@ -660,7 +660,7 @@ The base layers carry spare gates and flops, so that a logic fix found after the
 
 The mix has no NOR2 of its own, because an AOI21 with A1 on the tie cell's HI output is one, and the island count that the reach needs leaves room for eight types within the spare count. The drive of 2 (4 for the buffer) lets a spare drive a few loads across its reach without a second buffer. A hold fix of more than one buffer's delay chains the island's ``buf``, ``mux2`` and ``xor2`` (each with its other inputs tied), since the mix holds no delay cell. The flop is a plain flop with reset, like the registers it stands beside, and not a scan flop: a metal-only change cannot stitch a new scan chain, so a bit added from a spare flop stays out of scan, and the integration notes say so.
 
-The spare count is 2% of the synthesized cells, 431 gates and flops for the 21,552 cells of synthesis, with the tie cells counted apart. The reach sets the number of islands, and what the 2% leaves over goes to the density of the logic. The islands are laid out for a reach of 245 um, which leaves 5 um for the moves of legalization and repair:
+The spare count is held to 2% of the synthesized cells, at most 431 gates and flops for the 21,552 cells of synthesis, with the tie cells counted apart. The layout holds 428 spares in 51 islands. The reach sets the number of islands, and what the 2% leaves over goes to the density of the logic. The islands are laid out for a reach of 245 um, which leaves 5 um for the moves of legalization and repair:
 
 - The band between the macro rows, 901.36 um tall, has five rows of islands 225.34 um apart, the outer rows at the band's edges. Alternate rows are offset by half a pitch. Between two rows the farthest point lies (pitch / 2 + spacing) / 2 from an island, so the pitch is 493.27 um, six intervals from the core's west edge to its east edge.
 - Each readback channel has a row of islands along its middle, at the pitch that reaches the macros' port B pins on the far side of the channel, 433.6 um, with an island at the centre, where the clock and reset pins stand. The channels hold the repeaters of the readback buses, which run along the core edge between the macros' port B pins and the registers unit, and a hold or slew fix there needs a buffer within reach.
