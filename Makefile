@@ -14,6 +14,7 @@ include tools/views.mk
 include scripts/handoff.mk
 include scripts/base_layers.mk
 include tools/eqcheck.mk
+include tools/eco.mk
 include tools/netsim.mk
 include model/model.mk
 
