@@ -326,6 +326,15 @@ Sequence numbers
 
 Every header packet the block sends, reply or scripted, takes the next transmit sequence number, in the order the packets go onto the bus. The number is 0 after the core reset. A write of ``TX_SEQUENCE`` sets the number for the next header packet whose link control word has not yet been formed. The block does not retry or track the partner's LGOODs. It captures them like other link commands.
 
+CRC-16 error
+^^^^^^^^^^^^
+
+Bit 2 of ``CONTROL`` arms a one-shot CRC-16 error, so that a partner's recovery from a corrupted header can be tested. Written with 1, it arms the error, and the next header packet sent, reply or scripted, data packet headers included, carries bit 10 of its CRC-16 field inverted. That is bit 2 of lane 1 in the header's word 2 (``tx_data[10]``), the complement of ``c[5]`` in the terms of the CRC section. The bit is inverted before scrambling, so with scrambling on the bus carries the scrambled symbol of the corrupted byte. Link commands, link control words and payload CRC-32 are never changed. Written with 0, the bit disarms the error.
+
+The bit clears itself in the cycle in which the corrupted CRC-16 word is on the transmit bus, and reads return 1 until then. Exactly one header is corrupted for each arming. With the bit never set, the transmit bus is the same word for word as without the function.
+
+A header's word 2 is formed in cycle F, when its link control word takes its sequence number, and is on the transmit bus in cycle F + 3. The error state is sampled in cycle F + 2: a header is corrupted when the bit is 1 in that cycle. A write of ``CONTROL`` in cycle W sets the bit from cycle W + 1, so a write of 1 corrupts the first header whose word 2 is on the bus in cycle W + 2 or later, which may be a header already partly on the bus.
+
 Pacing
 ^^^^^^
 
@@ -505,7 +514,7 @@ The node and the core exchange an access by a four-phase request and acknowledge
 Resets
 ^^^^^^
 
-A core reset alone clears the engine: ``tx_valid`` is low, receive words are ignored, capture and the sequencer stop, rules are disabled, counters, the timestamp and the sequence numbers are 0, and ``PACING`` is 32. The memories keep their contents. The ring keeps forwarding frames. The node drops its request, answers WRITE, READ and FETCH with NOT_READY, and sets its reset-seen flag. An access open at the core reset is lost, whatever its phase. The node accepts accesses again only after it has seen the core leave reset, however short the reset was. After its reset the core ignores a request until it has seen it low, so an access is never performed twice.
+A core reset alone clears the engine: ``tx_valid`` is low, receive words are ignored, capture and the sequencer stop, rules are disabled, counters, the timestamp and the sequence numbers are 0, ``PACING`` is 32, and the CRC-16 error is disarmed. The memories keep their contents. The ring keeps forwarding frames. The node drops its request, answers WRITE, READ and FETCH with NOT_READY, and sets its reset-seen flag. An access open at the core reset is lost, whatever its phase. The node accepts accesses again only after it has seen the core leave reset, however short the reset was. After its reset the core ignores a request until it has seen it low, so an access is never performed twice.
 
 A ring reset alone drops the frame in flight. While it lasts ``ring_out_frame`` is low and the node takes nothing. A request already raised to the core is not cancelled: a write completes in the core, and a read completes but its data are dropped. After the ring reset no access is open, so a FETCH returns IDLE, and a new WRITE or READ is answered BUSY until the old handshake has closed. The ring reset clears the reset-seen flag. The engine runs on.
 
@@ -533,7 +542,7 @@ Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and un
      - ``CONTROL``
      - read, write
      - 0x2
-     - [0] matching and replies on, [1] scrambling on
+     - [0] matching and replies on, [1] scrambling on, [2] CRC-16 error armed (cleared as the corrupted header's word 2 is sent)
    * - 0x0002
      - ``PACING``
      - read, write
@@ -728,5 +737,13 @@ Where requests meet
      - a SEND scheduled before the stop is sent whole, and a SEND not yet scheduled is dropped
    * - Two counter events in one cycle, or an event and a clearing write
      - the write wins, and the counter reads 0 after it
+   * - A write of ``CONTROL`` and a header's word 2, formed in cycle F and on the bus in cycle F + 3
+     - a write in cycle F or F + 1 acts on that header: with bit 2 at 1 it is corrupted, with bit 2 at 0 it is not. A write in cycle F + 2 or later acts on the next header. Where the bit was already 1 in cycle F + 2, that header is corrupted, and a write in cycle F + 2 decides the bit after it: 1 keeps it armed for the next header, 0 leaves it clear
+   * - A write of ``CONTROL`` with bit 2 at 1 while a header is on the bus
+     - that header is corrupted if its word 2 goes onto the bus two or more cycles after the write, and the next header otherwise
+   * - A core reset with the CRC-16 error armed
+     - the reset clears the bit, and no header after it is corrupted until the bit is written with 1 again. A header cut off by the reset is never completed on the bus
+   * - A reply and a scripted packet, or two header packets back to back, with the error armed
+     - the first header packet whose word 2 goes onto the bus after the arming is corrupted, whichever kind it is, and the next one is not
    * - An access during a reset of either domain, or in the first cycle after it ends
      - as given under Resets
