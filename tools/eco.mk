@@ -11,7 +11,7 @@ $(ECO_DIR)/rtl/patched: eco/rtl.patch $(wildcard rtl/*.sv rtl/*/*.sv)
 	patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
 	touch $@
 
-$(eco_rtl) $(eco_ihp_rtl): $(ECO_DIR)/rtl/patched ;
+$(sort $(eco_rtl) $(eco_ihp_rtl)): $(ECO_DIR)/rtl/patched ;
 
 $(ECO_DIR)/tb/patched: eco/tb.patch $(wildcard tb/*)
 	rm -rf $(ECO_DIR)/tb
@@ -54,3 +54,56 @@ eco-synth: $(ECO_DIR)/synth/pxe.v
 eco-synth-ihp: $(ECO_DIR)/synth_ihp/pxe.v
 eco-synth-eqcheck: $(ECO_DIR)/synth/eqcheck/passed
 eco-synth-ihp-eqcheck: $(ECO_DIR)/synth_ihp/eqcheck/passed
+
+# the patched netlist against the patched RTL, in functional mode as for the placed netlist
+ECO_EQ_NETLIST ?= $(ECO_DIR)/flow/final.v
+eco_equivalence := $(ECO_DIR)/equivalence
+
+$(eco_equivalence)/passed: $(ECO_EQ_NETLIST) $(eco_rtl) tools/eqcheck/placed.yaml $(sram_lib)
+	rm -rf $(eco_equivalence)
+	mkdir -p $(eco_equivalence)/in
+	$(call eqcheck_scan_off,$(eco_equivalence),$<,$(sram_lib),$(eco_rtl))
+	touch $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(eco_equivalence)/passed
+
+# the routing stage of the change, on the routed 1.1 database
+ECO_FLOW ?= $(ECO_DIR)/flow
+
+$(ECO_FLOW)/final.inputs: $(PNR_RESULTS)/final.odb FORCE
+	@mkdir -p $(ECO_FLOW)/logs
+	@{ sha256sum $(ROUTE_INPUTS) eco/route.tcl eco/patch.tcl $(PNR_RESULTS)/final.odb; echo '$(PNR_THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.inputs
+	STAGE=final INPUT_DB=$(PNR_RESULTS)/final.odb RESULTS_DIR=$(ECO_FLOW) $(route_env) $(LAYPNR) -exit eco/route.tcl \
+	  > $(ECO_FLOW)/logs/final.log 2>&1 || { tail -n 30 $(ECO_FLOW)/logs/final.log; exit 1; }
+	$(call pnr_unmatched,$(ECO_FLOW)/logs/final.log)
+
+$(ECO_FLOW)/final.v $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb ;
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/gds_merge.py $(PNR_LEFS) $(ROUTE_CELL_GDS) $(ROUTE_SRAM_GDS)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FLOW)/final.def --tech $(ROUTE_KLAYOUT_TECH) \
+	  $(foreach lef,$(PNR_LEFS),--lef $(lef)) --gds $(ROUTE_CELL_GDS) --gds $(ROUTE_SRAM_GDS) \
+	  --top $(PNR_DESIGN) $(ECO_FLOW)/final.part.gds > $(ECO_FLOW)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/logs/gds.log; exit 1; }
+	mv $(ECO_FLOW)/final.part.gds $@
+	cat $(ECO_FLOW)/logs/gds.log
+
+.PHONY: eco-route eco-gds
+eco-route: $(ECO_FLOW)/final.odb
+eco-gds: $(ECO_FLOW)/final.gds
+
+# the released netlist must fail against the patched RTL
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: $(PNR_RESULTS)/final.v $(eco_rtl) tools/eqcheck/placed.yaml $(sram_lib)
+	rm -rf $(eco_equivalence)-fault
+	mkdir -p $(eco_equivalence)-fault/in
+	! $(call eqcheck_scan_off,$(eco_equivalence)-fault,$<,$(sram_lib),$(eco_rtl))
+	@echo "eco equivalence fault case: the 1.1 netlist is not equal to the patched RTL"
+
+# hand-off views of the changed layout
+.PHONY: eco-views
+eco-views: $(ECO_FLOW)/final.odb
+	$(MAKE) views VIEWS_DB=$(ECO_FLOW)/final.odb VIEWS_DIR=$(ECO_DIR)/views

@@ -8,13 +8,13 @@ $(eqplace)/inputs: $(PNR_RESULTS)/9_place.odb $(SYNTH_RTL) flow/netlist.tcl tool
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the netlist without scan_out and the reference without it, then the job
-# arguments: folder, netlist, SRAM Liberty
+# arguments: folder, netlist, SRAM Liberty, RTL if not the released one
 define eqcheck_scan_off
 	sed -e '/^module pxe/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output \(\[7:0\] \)\?scan_out;/\1wire [7:0] scan_out;/' \
 	  $2 > $1/in/pxe.v
 	grep -q 'wire \[7:0\] scan_out;' $1/in/pxe.v
 	gatesyn ref --top pxe --lib $(sky130_slow_lib) --lib $3 --remove-port scan_out \
-	  -o $1/in/pxe.ref.v --findings $1/in/pxe.ref.findings $(SYNTH_RTL) > $1/ref.log 2>&1 \
+	  -o $1/in/pxe.ref.v --findings $1/in/pxe.ref.findings $(or $4,$(SYNTH_RTL)) > $1/ref.log 2>&1 \
 	  || { tail -n 20 $1/ref.log; exit 1; }
 	sed -e 's|@LIBERTY@|$(sky130_slow_lib)|' -e 's|@MACRO_LIBERTY@|$(abspath $3)|' \
 	  tools/eqcheck/placed.yaml > $1/job.yaml
