@@ -32,17 +32,18 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 6.25]
 
-# the small hand-off views are committed, and must equal what make views builds from the layout
+# release 1.1 ships the views committed under views/release-1.1, which must equal what make views
+# builds from its layout
 [[rebuilt]]
-committed = "views/pxe.lef"
+committed = "views/release-1.1/pxe.lef"
 built = "build/views/pxe.lef"
 
 [[rebuilt]]
-committed = "views/pxe_*.lib"
+committed = "views/release-1.1/pxe_*.lib"
 built = "build/views/pxe_*.lib"
 
 [[rebuilt]]
-committed = "views/pxe_*.sdc"
+committed = "views/release-1.1/pxe_*.sdc"
 built = "build/views/pxe_*.sdc"
 
 [[timing.macro_pin]]
