@@ -28,6 +28,11 @@ check_placement
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
+# the spares of the change, for the spare check
+set channel [open $::env(RESULTS_DIR)/spares_used.txt w]
+puts $channel [join $used_spares "\n"]
+close $channel
+
 # wire of each rerouted net
 set channel [open $reports/rerouted.txt w]
 puts $channel "net length_um"

@@ -533,6 +533,7 @@ proc load_faults {view islands} {
 proc clock_faults {view islands} {
   set faults {}
   set flops 0
+  set used 0
   dict for {island members} $islands {
     foreach name $members {
       if {![string match *_dff_* $name]} {
@@ -547,13 +548,19 @@ proc clock_faults {view islands} {
             set clock 1
           }
         }
-        if {$clock} {
+        # a flop that a change uses must be on a clock, and every other one off it
+        if {$name in $::used_spares} {
+          incr used
+          if {!$clock} {
+            lappend faults "$name/CLK of a used flop on $net, no clock"
+          }
+        } elseif {$clock} {
           lappend faults "$name/CLK on clock net $net"
         }
       }
     }
   }
-  list $flops $faults
+  list $flops $used $faults
 }
 
 proc check_spares {} {
@@ -762,8 +769,9 @@ proc check_spares {} {
   verdict [expr {[llength $faults] == 0}] tied [listed "every spare input on its island's tie net" $faults]
   set faults [load_faults $view $members]
   verdict [expr {[llength $faults] == 0}] open [listed "no spare output with a load" $faults]
-  lassign [clock_faults $view $members] flops faults
-  verdict [expr {$flops > 0 && [llength $faults] == 0}] clock [listed "$flops spare flops, none clocked" $faults]
+  lassign [clock_faults $view $members] flops used faults
+  verdict [expr {$flops > 0 && [llength $faults] == 0}] clock \
+    [listed "$flops spare flops, none clocked but the $used used by a change" $faults]
 
   # the same in the routed netlist
   if {[catch {read_netlist $::env(ROUTED_NETLIST)} netlist]} {
@@ -806,8 +814,9 @@ proc check_spares {} {
   set faults [load_faults $netlist $shared]
   verdict [expr {[llength $faults] == 0}] netlist_open [listed "no spare output with a load" $faults]
   dict set netlist clocks {}
-  lassign [clock_faults $netlist $shared] flops faults
-  verdict [expr {$flops > 0 && [llength $faults] == 0}] netlist_clock [listed "$flops spare flops, none clocked" $faults]
+  lassign [clock_faults $netlist $shared] flops used faults
+  verdict [expr {$flops > 0 && [llength $faults] == 0}] netlist_clock \
+    [listed "$flops spare flops, none clocked but the $used used by a change" $faults]
 }
 
 # add a box of one row to the bin line of its centre, split between the bin columns it covers,
