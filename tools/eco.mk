@@ -95,15 +95,70 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/gds_merge.py $(PNR_LEFS) $(
 eco-route: $(ECO_FLOW)/final.odb
 eco-gds: $(ECO_FLOW)/final.gds
 
-# the released netlist must fail against the patched RTL
+# the changed netlist with the flip's polarity wrong must fail on a verdict, not a crash
 .PHONY: eco-equivalence-fault
-eco-equivalence-fault: $(PNR_RESULTS)/final.v $(eco_rtl) tools/eqcheck/placed.yaml $(sram_lib)
+eco-equivalence-fault: $(ECO_FLOW)/final.v
 	rm -rf $(eco_equivalence)-fault
-	mkdir -p $(eco_equivalence)-fault/in
-	! $(call eqcheck_scan_off,$(eco_equivalence)-fault,$<,$(sram_lib),$(eco_rtl))
-	@echo "eco equivalence fault case: the 1.1 netlist is not equal to the patched RTL"
+	mkdir -p $(eco_equivalence)-fault
+	sed '/ spare_i34_xor2_0 (/,/;/s/\.B(eco_flip_east)/.B(eco_flip_n_east)/' $< > $(ECO_DIR)/equivalence-fault.v
+	grep -q '.B(eco_flip_n_east)' $(ECO_DIR)/equivalence-fault.v
+	! $(MAKE) --no-print-directory $(eco_equivalence)-fault/passed eco_equivalence=$(eco_equivalence)-fault \
+	  ECO_EQ_NETLIST=$(ECO_DIR)/equivalence-fault.v > $(ECO_DIR)/equivalence-fault.log 2>&1
+	grep -m 1 'Verdict: NOT-EQUIVALENT' $(eco_equivalence)-fault/eqcheck.log
+	@echo "eco equivalence fault case: the inverted flip is caught"
 
 # hand-off views of the changed layout
 .PHONY: eco-views
 eco-views: $(ECO_FLOW)/final.odb
 	$(MAKE) views VIEWS_DB=$(ECO_FLOW)/final.odb VIEWS_DIR=$(ECO_DIR)/views
+
+# the project's own scripts on the changed layout: traces against the IHP reference of the
+# patched RTL with the patched bench, the reset check and the scan shift on the routed netlist
+eco_bench := $(patsubst tb/%,$(ECO_DIR)/tb/%,$(shell grep -h '^tb/' tb/bench.f))
+eco_netsim_env := NETSIM_DIR=$(ECO_DIR)/netsim NETSIM_IHP_NETLIST=$(ECO_DIR)/synth_ihp/pxe.v \
+  NETSIM_SKY130_NETLIST=$(ECO_FLOW)/final.v NETSIM_XCHECK_NETLIST=$(ECO_FLOW)/final.v \
+  NETSIM_SCAN_NETLIST=$(ECO_FLOW)/final.v NETSIM_RTL="$(eco_rtl)" NETSIM_BENCH="$(eco_bench)"
+
+.PHONY: eco-netsim eco-clock-report eco-check-power-sources eco-check-power-sources-fault
+.PHONY: eco-check-spares eco-check-spares-fault eco-check-decap eco-check-decap-fault eco-signoff-scripts
+
+eco-netsim: $(ECO_DIR)/tb/patched $(ECO_DIR)/rtl/patched $(ECO_DIR)/synth_ihp/pxe.v $(ECO_FLOW)/final.v
+	$(MAKE) --no-print-directory netsim $(eco_netsim_env)
+
+eco-clock-report: $(ECO_FLOW)/final.odb scripts/clock_report.tcl
+	@mkdir -p $(ECO_FLOW)/reports
+	for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner REPORT_DEF=$(ECO_FLOW)/final.def REPORT_SPEF=$(ECO_FLOW)/final.$$corner.spef \
+	  REPORT_SDC=constraints/$$mode.sdc SLOW_LIB_FILES="$(PNR_LIBS)" FAST_LIB_FILES="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)" \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(ECO_FLOW)/reports/clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW)/reports/clock_$${mode}_$$corner.log; exit 1; }; \
+	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(ECO_FLOW)/reports/clock_$${mode}_$$corner.log; \
+	done; done
+
+eco-check-power-sources: $(ECO_FLOW)/final.def
+	python3 scripts/power_sources.py --def $(ECO_FLOW)/final.def --check
+
+eco-check-power-sources-fault: $(ECO_FLOW)/final.def
+	./tests/cases/power_sources_fault/run.sh $(ECO_FLOW)/final.def
+
+# the spare check leaves the spares of the change out of its tie and load rules
+eco_base_layers_env = ROUTED_DEF=$(ECO_FLOW)/final.def ROUTED_NETLIST=$(ECO_FLOW)/final.v \
+  SPARES_USED=$(ECO_FLOW)/spares_used.txt SYNTH_RESULTS=$(SPARE_SYNTH_RESULTS) SYNTH_CELLS=$(SPARE_SYNTH_CELLS) \
+  OPENROAD=$(OPENROAD)
+
+eco-check-spares: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	CHECK_PART=spares $(eco_base_layers_env) $(OPENROAD) -no_init -exit scripts/check_base_layers.tcl
+
+eco-check-decap: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	CHECK_PART=decap $(eco_base_layers_env) $(OPENROAD) -no_init -exit scripts/check_base_layers.tcl
+
+eco-check-spares-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	$(eco_base_layers_env) ./tests/cases/spare_fault/run.sh $(ECO_DIR)/base_layers/spare_fault
+	$(eco_base_layers_env) ./tests/cases/spare_used_fault/run.sh $(ECO_FLOW)/spares_used.txt $(ECO_DIR)/base_layers/spare_used_fault
+
+eco-check-decap-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	$(eco_base_layers_env) ./tests/cases/decap_fault/run.sh $(ECO_DIR)/base_layers/decap_fault
+
+eco-signoff-scripts: eco-equivalence eco-equivalence-fault eco-clock-report check-floorplan check-floorplan-fault \
+  eco-check-power-sources eco-check-power-sources-fault eco-check-spares eco-check-spares-fault eco-check-decap \
+  eco-check-decap-fault eco-netsim
