@@ -162,3 +162,24 @@ eco-check-decap-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
 eco-signoff-scripts: eco-equivalence eco-equivalence-fault eco-clock-report check-floorplan check-floorplan-fault \
   eco-check-power-sources eco-check-power-sources-fault eco-check-spares eco-check-spares-fault eco-check-decap \
   eco-check-decap-fault eco-netsim
+
+# the clock report at the typical corner, on the typical parasitics of the change's views
+.PHONY: eco-clock-report-typical eco-picture
+eco-clock-report-typical: eco-views scripts/clock_report.tcl
+	@mkdir -p $(ECO_FLOW)/reports
+	for mode in func shift; do \
+	  CORNER=typical REPORT_DEF=$(ECO_FLOW)/final.def REPORT_SPEF=$(ECO_DIR)/views/$(PNR_DESIGN)_tt_025C_1v80.spef \
+	  REPORT_SDC=constraints/$$mode.sdc TYPICAL_LIB_FILES="$(call views_cell_lib,tt_025C_1v80) $(PNR_SRAM_LIB)" \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(ECO_FLOW)/reports/clock_$${mode}_typical.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW)/reports/clock_$${mode}_typical.log; exit 1; }; \
+	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(ECO_FLOW)/reports/clock_$${mode}_typical.log; \
+	done
+
+# the picture of the changed layout, with the nets of the change drawn over it
+$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_HIGHLIGHT='eco_*' $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/logs/picture.log; exit 1; }
+	test -s $@
+
+eco-picture: $(ECO_FLOW)/layout.png
