@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/pxe.toml
+ECO_CONFIG := signoff/pxe_eco.toml
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -19,8 +20,9 @@ include tools/netsim.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
+.PHONY: eco-bench eco-mutants eco-coverage eco-signoff eco-signoff-run
 
-all: gds views picture clock-report clock-report-typical
+all: gds views picture clock-report clock-report-typical eco-gds eco-views eco-picture
 
 # function checks of the sign-off command on the sources
 bench:
@@ -32,12 +34,22 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# the same on the patched copies of the ECO
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench
+
+eco-mutants: eco-sources
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco-mutants
+
+eco-coverage: eco-sources
+	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco-coverage
+
 # constraints and taps of the placed design
 early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage place-report place-eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS := bench mutants coverage eco-bench place-report place-eqcheck early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
@@ -53,7 +65,13 @@ routed_netsim := NETSIM_SKY130_NETLIST=$(PNR_RESULTS)/final.v NETSIM_XCHECK_NETL
 # the finishing stage writes these beside its database
 $(PNR_RESULTS)/final.v $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.odb ;
 
-signoff: signoff-run signoff-scripts
+signoff: signoff-run signoff-scripts eco-signoff
+
+# release 1.2: the metal-only change on the 1.1 layout, signed off in its own configuration
+eco-signoff: eco-signoff-run eco-signoff-scripts
+
+eco-signoff-run: eco-sources eco-synth eco-gds eco-views
+	signoff run $(ECO_CONFIG) --out build/signoff/pxe-eco
 
 # the views go first, since sign-off holds the committed ones equal to them
 signoff-run: synth gds views

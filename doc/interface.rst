@@ -335,6 +335,8 @@ The bit clears itself in the cycle in which the corrupted CRC-16 word is on the 
 
 A header's word 2 is formed in cycle F, when its link control word takes its sequence number, and is on the transmit bus in cycle F + 3. The error state is sampled in cycle F + 2: a header is corrupted when the bit is 1 in that cycle. A write of ``CONTROL`` in cycle W sets the bit from cycle W + 1, so a write of 1 corrupts the first header whose word 2 is on the bus in cycle W + 2 or later, which may be a header already partly on the bus.
 
+Every write of ``CONTROL`` writes bit 2. Software that writes back a value read earlier, with bit 2 at 1, arms the error again if a header has cleared it in between, so such writes must carry bit 2 at 0 unless another error is wanted.
+
 Pacing
 ^^^^^^
 
@@ -740,10 +742,10 @@ Where requests meet
    * - A write of ``CONTROL`` and a header's word 2, formed in cycle F and on the bus in cycle F + 3
      - a write in cycle F or F + 1 acts on that header: with bit 2 at 1 it is corrupted, with bit 2 at 0 it is not. A write in cycle F + 2 or later acts on the next header. Where the bit was already 1 in cycle F + 2, that header is corrupted, and a write in cycle F + 2 decides the bit after it: 1 keeps it armed for the next header, 0 leaves it clear
    * - A write of ``CONTROL`` with bit 2 at 1 while a header is on the bus
-     - that header is corrupted if its word 2 goes onto the bus two or more cycles after the write, and the next header otherwise
+     - with the bit clear before the write, that header is corrupted if its word 2 goes onto the bus two or more cycles after the write, and the next header otherwise. With the bit already armed, that header is corrupted either way
    * - A core reset with the CRC-16 error armed
      - the reset clears the bit, and no header after it is corrupted until the bit is written with 1 again. A header cut off by the reset is never completed on the bus
    * - A reply and a scripted packet, or two header packets back to back, with the error armed
-     - the first header packet whose word 2 goes onto the bus after the arming is corrupted, whichever kind it is, and the next one is not
+     - the first header packet whose word 2 goes onto the bus two or more cycles after the arming write is corrupted, whichever kind it is, and the next one is not
    * - An access during a reset of either domain, or in the first cycle after it ends
      - as given under Resets

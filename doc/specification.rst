@@ -754,7 +754,7 @@ The RTL of release 1.1 stays frozen, so that make rebuilds the 1.1 database exac
 
 The output register takes ``tx_data[10]`` as ``scrambled_data[10] XOR (crc_error AND crc_word_scrambled)``. The scrambler adds its keystream bit by bit, so inverting the bit after the scrambler puts the same symbol on the bus as inverting it before, and the error state can be sampled one cycle before the word goes onto the bus and cleared in the cycle it is sent. The response register takes bit 2 as ``response_next[2] OR (selected[CONTROL] AND crc_error)``. The select is one-hot and only a register read of ``CONTROL`` loads the response with it set, so this is the read source of ``CONTROL`` bit 2, and it needs no change of the read multiplexer.
 
-No tool computes a functional patch. The changed registers' fan-in cones were taken from the synthesized netlist of the patched RTL and mapped by hand onto spares, each nearest its loads. The cones need an AND, an OR and a hold, which the mix lacks as such: the AND of the error with the scrambled stage is a ``nand2`` and an ``inv``, the hold of the error bit is an ``xor2`` of the bit with that AND (which clears it), followed by a ``mux2`` for the write, and the OR into the response register is an ``aoi21`` and an ``inv``. The decode of ``WORD_HEADER2`` is an existing net of the transmit builder (``u_tx._0189_``), and the inverse of the ``CONTROL`` write strobe is the existing net that the other ``CONTROL`` bits use (``u_regs._0105_``). The registers unit and the transmit output registers are about 1,300 um apart, so the change crosses the band twice, once westward with the word-formed strobe and once eastward with the flip, each with a buffer in the island halfway.
+No tool computes a functional patch. The changed registers' fan-in cones were taken from the synthesized netlist of the patched RTL and mapped by hand onto spares, each nearest its loads. The cones need an AND, an OR and a hold, which the mix lacks as such: the AND of the error with the scrambled stage is a ``nand2`` and an ``inv``, the hold of the error bit is an ``xor2`` of the bit with that AND (which clears it), followed by a ``mux2`` for the write, and the OR into the response register is an ``aoi21`` and an ``inv``. The decode of ``WORD_HEADER2`` is an existing net of the transmit builder (``u_tx._0189_``), and the inverse of the ``CONTROL`` write strobe is the existing net that the other ``CONTROL`` bits use (``u_regs._0105_``). The registers unit and the transmit output registers are about 1,300 um apart. The word-formed strobe crosses the band westward and the flip eastward, each with a buffer in the island halfway, and the error bit and its clear travel the 490 um between islands 25 and 32 in each direction. The error bit leaves its flop through the island's buffer, since the flop alone would drive that leg at 0.73 ns of slew at ss against the limit of 0.75 ns.
 
 .. list-table:: Spares used by the change
    :header-rows: 1
@@ -774,6 +774,9 @@ No tool computes a functional patch. The changed registers' fan-in cones were ta
    * - 25
      - ``aoi21``, ``inv``
      - OR of the error bit into the response register's bit 2
+   * - 25
+     - ``buf``
+     - drives the error bit eastward
    * - 34
      - ``dff``
      - ``u_tx.crc_word_formed``

@@ -27,7 +27,8 @@ set existing_nets {
 
 # new nets
 set new_nets {
-  eco_crc_error eco_crc_error_next eco_crc_error_keep eco_crc_error_sent eco_response_2_n eco_response_2
+  eco_crc_error eco_crc_error_east eco_crc_error_next eco_crc_error_keep eco_crc_error_sent eco_response_2_n
+  eco_response_2
   eco_word_formed eco_word_formed_east eco_word_formed_west eco_word_scrambled eco_flip_n
   eco_flip_n_east eco_flip_east eco_tx_data_10
 }
@@ -51,6 +52,8 @@ set connections {
   spare_i25_aoi21_0 Y       eco_response_2_n
   spare_i25_inv_0   A       eco_response_2_n
   spare_i25_inv_0   Y       eco_response_2
+  spare_i25_buf_0   A       eco_crc_error
+  spare_i25_buf_0   X       eco_crc_error_east
 
   spare_i34_dff_0   D       header_word_2
   spare_i34_dff_0   CLK     clock_formed
@@ -65,7 +68,7 @@ set connections {
   spare_i32_dff_0   CLK     clock_scrambled
   spare_i32_dff_0   RESET_B reset_scrambled
   spare_i32_dff_0   Q       eco_word_scrambled
-  spare_i32_nand2_0 A       eco_crc_error
+  spare_i32_nand2_0 A       eco_crc_error_east
   spare_i32_nand2_0 B       eco_word_scrambled
   spare_i32_nand2_0 Y       eco_flip_n
   spare_i32_inv_0   A       eco_flip_n

@@ -4,6 +4,30 @@ source [file join [file dirname [file normalize [info script]]] .. flow session.
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
+# the clock leaves that take the new sinks: load, slew and the latency of their sinks at ss
+set leaves {clknet_leaf_686_clk clknet_leaf_461_clk clknet_leaf_715_clk}
+proc report_leaves {title} {
+  set channel [open $::env(RESULTS_DIR)/reports/leaves.txt a]
+  foreach leaf $::leaves {
+    set net [get_nets $leaf]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    puts $channel [format "%s %s driver slew %.3f ns" $title $leaf [get_property $driver slew_max]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      puts $channel [format "%s   %s arrival %.3f ns slew %.3f ns" $title [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+  }
+  close $channel
+  foreach leaf $::leaves {
+    report_net -digits 4 $leaf
+  }
+}
+file delete $reports/leaves.txt
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(INPUT_DB)].$corner.spef
+}
+report_leaves start
+
 # netlist patch, with the global router following the changed nets
 global_route -start_incremental
 source [file join [file dirname [file normalize [info script]]] patch.tcl]
@@ -55,6 +79,7 @@ write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/$::env(STAGE).v
 extract_corners $::env(RESULTS_DIR)/$::env(STAGE)
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_leaves changed
 foreach net $rerouted {
   report_net -digits 3 [$net getName]
 }

@@ -5,6 +5,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# nets of an engineering change, drawn over the rest
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  select -type Net -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+
 # the supply straps would cover everything else at this scale
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
