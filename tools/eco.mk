@@ -175,11 +175,16 @@ eco-clock-report-typical: eco-views scripts/clock_report.tcl
 	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(ECO_FLOW)/reports/clock_$${mode}_typical.log; \
 	done
 
-# the picture of the changed layout, with the nets of the change drawn over it
-$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  PICTURE_HIGHLIGHT='eco_*' $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/logs/picture.log; exit 1; }
-	test -s $@
+# the picture of the changed layout, with the nets of the change drawn over it in white: a
+# picture of those nets alone and one without any net give the pixels to mark
+eco_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
+  PICTURE_PNG=$(1) $(2) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
+  || { tail -n 20 $(ECO_FLOW)/logs/picture.log; exit 1; }
+
+$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.odb scripts/layout_picture.tcl scripts/overlay_png.py
+	$(call eco_picture,$(ECO_FLOW)/layout_all.png,)
+	$(call eco_picture,$(ECO_FLOW)/layout_change.png,PICTURE_NETS='eco_*')
+	$(call eco_picture,$(ECO_FLOW)/layout_none.png,PICTURE_NETS='-')
+	python3 scripts/overlay_png.py $(ECO_FLOW)/layout_all.png $(ECO_FLOW)/layout_change.png $(ECO_FLOW)/layout_none.png $@
 
 eco-picture: $(ECO_FLOW)/layout.png
