@@ -5,9 +5,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# nets of an engineering change, drawn over the rest
-if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-  select -type Net -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+# with a pattern, only the nets that match it keep their wires in the picture
+if {[info exists ::env(PICTURE_NETS)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $::env(PICTURE_NETS) [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 # the supply straps would cover everything else at this scale
