@@ -482,3 +482,111 @@ The plan of the spare cells and the decoupling was reviewed by reading only, by 
      - The findings of the release 1.0 review are the section above.
      - this table
      - fixed
+
+Findings of the release 1.1 review
+----------------------------------
+
+Release 1.1 was read as landed, with its run records, the spare and decap stages and their checks, the layout picture, the worst paths and the table against release 1.0. No flow was run, and no serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - The tree builder's latency moves by up to 1 ns with small placement changes (a trial with 60 islands drew 4.45 to 4.80 ns against 3.44 to 3.72 ns, and setup at the finishing stage fell to +0.28 ns), so any job that moves cells can lose most of the setup margin to the draw.
+     - minor
+     - A clock structure of the project's own before any job that moves cells or a faster speed grade. A metal-only change keeps the tree and needs none.
+     - the clock report at ss, tt and ff, and sign-off clocks and slack
+     - open for a job that moves cells. Release 1.2 moves none: the frozen check holds the clock tree's cells, places and sinks but the three new sinks (run record "Metal-only change")
+   * - Q2
+     - The spare flops' clock pins sit on the islands' tie nets. Using one means joining a clock leaf and adding a sink to the tree, and the notes did not say how, nor what it does to the leaf's skew and slew.
+     - minor
+     - The first metal-only change does it, and the integration notes (section Metal-only changes) give the steps and the figures it gave.
+     - sign-off frozen (clock tree with the three flops excepted), clocks and electrical, and the clock report
+     - passes: the three flops joined leaves of the tree, whose slews stay at or below 0.187 ns at ss, and the sign-off frozen, clocks and electrical checks pass (run record "Metal-only change")
+   * - Q3
+     - The decap check holds the total only. The registers region got 84.5 of its 105.9 pF share, because its bins reach the half-area limit.
+     - minor
+     - None now: the budget is an upper bound from charge sharing, and the shortfall is listed in the release note.
+     - the decap check, region table
+     - open, as listed in the release note; release 1.2 changes no decap cell
+
+Review of the metal-only change
+-------------------------------
+
+The plan of release 1.2's metal-only change was reviewed by reading only, by a reviewer with no part in it, given the requirements, the specification, the interface and the change's RTL and netlist patches, with the routed 1.1 database and the kit's Liberty for its own estimates. The cases and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - A ``CONTROL`` write racing a header's word 2, in cycles F to F + 3, with bit 2 at 0 and 1, armed and disarmed: the RTL gives every row of the interface's table, but two rows were loose. With the bit clear, a write of 1 in cycle F + 2 comes before that header's word 2 is on the bus, and the header is not corrupted, while the row for a reply and a scripted packet said the first header after the arming is. A write back of a value read while armed arms the error again.
+     - minor
+     - The rows say "two or more cycles after the write" and "with the bit clear before the write", and the interface warns that a write back must clear bit 2.
+     - testbench run crc_error, whose race phase classes each write by the cycle the core takes it
+     - fixed in the interface; see the run record "Metal-only change" for the bench's class counts
+   * - E2
+     - A reply and a scripted packet in the same cycle, and back-to-back header packets, with the error armed.
+     - no fault
+     - Word 2 of two headers lies three or more cycles apart, so the second is sampled after the clear.
+     - testbench run crc_error and the workload with the error armed
+     - passes with the bench runs of release 1.2
+   * - E3
+     - A core reset with the error armed, and a header cut off by the reset.
+     - no fault
+     - The three new flops have the core reset, so the bit is 0 after it and no stale flip follows.
+     - testbench run crc_error, core reset phase
+     - passes with the bench runs of release 1.2
+   * - E4
+     - In scan capture the three non-scan flops hold values no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``selected[1]`` is 1. About 78 of 236,032 stuck-at faults (0.03%) are no longer tested.
+     - minor
+     - The integration notes (section Metal-only changes) tell the test program to mask the two bits in capture and give the cost. A metal-only change cannot add a scan flop.
+     - the scan shift simulation of the eight chains on the changed netlist, which the new flops do not touch; no ATPG is run
+     - open, as listed: the cost is estimated by count
+   * - E5
+     - Hold at ff on each new flop's data input, from the Liberty delays and the planned wires: the worst margin is 0.337 ns, from ``access_data[2]`` on a gated leaf into the error flop.
+     - no fault
+     - None needed.
+     - sign-off hold at ff in both modes
+     - passes (run record "Metal-only change")
+   * - E6
+     - The leaf chosen for the error flop, ``clknet_leaf_686_clk``, lies 138 um from it, against 86 to 89 um for the nearest register leaves of the unit, and its load rises from about 9 to 32 fF, so ``match_enable`` and ``acknowledge`` arrive about 70 ps later.
+     - minor
+     - The leaf stays, since it is the leaf of the register bits written by the same strobe. The integration notes give the measured figures: slew 0.072 to 0.187 ns and the two registers 106 ps later at ss.
+     - the change's leaf report, sign-off clocks, slack and the clock report
+     - passes: sign-off clocks and slack pass (run record "Metal-only change")
+   * - E7
+     - The error bit crossed 486 um from island 25 to island 32 straight from the flop (dfrtp_2), at an estimated 0.71 to 0.86 ns of slew against 0.75 ns. Sign-off measured 0.726 ns there, the worst slew of the block.
+     - serious
+     - The error bit's eastward leg is driven by island 25's ``buf``. The two ``inv_2`` legs of about 490 um (the clear westward and the flip eastward) were estimated at 0.60 to 0.77 ns and measured at 0.66 ns at most, and stay.
+     - sign-off electrical at ss
+     - fixed: the buffer's output slew is 0.374 ns, and sign-off electrical passes (run record "Metal-only change")
+   * - E8
+     - Antenna ratios of the 500 um nets that end on a single flop input were estimated up to 6,400 on met3, which the router's jumpers might not mend and no diode can be added for.
+     - serious
+     - The router's incremental global route inserted one jumper, and check_antennas found no violation on the routed change.
+     - sign-off antenna and DRC
+     - no fault in the layout: sign-off antenna and DRC pass (run record "Metal-only change")
+   * - E9
+     - The patch looks up ``u_regs.selected[1]`` and ``u_tx.scrambled_data[10]`` without the escapes that the database keeps in instance names, so it would stop before its first edit.
+     - no fault
+     - The database finds a net under either form. The patch checks every existing net against its driver and prints every connection it makes.
+     - the change's layout log
+     - no fault: the patch ran and its log lists the 45 connections
+   * - E10
+     - The plan gives no map from the spare flops' names to the RTL's registers for the equivalence checks.
+     - no fault
+     - The equivalence checks pair registers by function and need no map.
+     - sign-off equiv and rtl, and the project's equivalence run on the changed netlist with its fault case
+     - passes (run record "Metal-only change")

@@ -180,6 +180,47 @@ A spare is ``spare_iNN_TYPE_K``, its island's tie cell ``spare_iNN_tie_0`` (sky1
 
 The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,212 pF between the rails, about 37,000 cells, half of it beside the clock buffers and clock gates and half over the logic in order of its density. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
 
+Metal-only changes
+------------------
+
+Release 1.2 is the first metal-only change of the 1.1 base layers. It adds ``CONTROL`` bit 2, a one-shot CRC-16 error: written with 1, it inverts bit 10 of the CRC-16 field of the next header packet sent, and it clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). Software that writes ``CONTROL`` back from an earlier read must clear bit 2, or it arms the error again. The register map is otherwise unchanged, and with the bit never set the block behaves as release 1.1.
+
+The change rewires 15 spares of islands 25, 32, 33 and 34 (Foreshore-PXE specification, section Metal-only change of release 1.2). Its wires lie on li1 (the router's pin access), met1 to met4 and the contacts and vias between them. No cell, fill or decap cell is added, removed, moved or resized, and met5, via4 and the layers below li1 are those of release 1.1, as the sign-off frozen check shows. A chip that takes release 1.2 in place of 1.1 therefore changes only the masks of li1, mcon and met1 to met4 with their vias in this block.
+
+.. list-table:: Spares left after release 1.2
+   :header-rows: 1
+
+   * - Island
+     - Used by release 1.2
+     - Left
+   * - 25
+     - ``dff``, ``mux2``, ``xor2``, ``aoi21``, ``inv``, ``buf``
+     - ``nand2``, ``oai21``
+   * - 32
+     - ``dff``, ``nand2``, ``inv``, ``buf``
+     - ``aoi21``, ``oai21``, ``mux2``, ``xor2``
+   * - 33
+     - ``buf``, ``inv``
+     - ``dff``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``
+   * - 34
+     - ``dff``, ``buf``, ``xor2``
+     - ``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``
+   * - the other 47
+     - none
+     - all
+
+413 spares are left. Islands 25 and 34 lie beside the registers unit and the transmit output registers, so a later fix there takes its flop and buffer from the islands next to them (18, 31 and 38 in the west, 27, 28, 40 and 41 in the east). ``build/eco/flow/spares_used.txt`` lists the spares of the change, and the spare check runs with it.
+
+A metal-only change uses a spare flop in these steps:
+
+1. Take the island nearest the flop's loads that still has a ``dff``.
+2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used.
+3. Move the flop's clock, data and reset pins off the island's tie net, and connect them to the leaf, to the data and to the nearest branch of the reset tree of the same domain.
+4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps.
+5. List the flop in the change's used list, and in the frozen check's exceptions as a new sink of the clock tree.
+
+A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program must mask those two bits in capture. About 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run.
+
 What the timing models leave out
 --------------------------------
 

@@ -1,6 +1,10 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 HANDOFF_IHP_NETLIST ?= build/synth_ihp/pxe.v
+HANDOFF_GDS ?= $(PNR_RESULTS)/final.gds
+HANDOFF_GDS_TARGET ?= gds
+# the RTL that the hand-off netlist is proved against, when not the released one
+HANDOFF_RTL ?=
 
 handoff_libs := $(foreach corner,$(views_corners),$(HANDOFF_DIR)/$(PNR_DESIGN)_$(corner).lib)
 handoff_spefs := $(foreach corner,$(views_corners),$(HANDOFF_DIR)/$(PNR_DESIGN)_$(corner).spef)
@@ -23,7 +27,7 @@ endef
 
 .PHONY: handoff handoff-check handoff-check-fault handoff-clean
 
-$(HANDOFF_DIR)/$(PNR_DESIGN).gds: $(PNR_RESULTS)/final.gds
+$(HANDOFF_DIR)/$(PNR_DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@.part
 	mv $@.part $@
@@ -66,7 +70,7 @@ $(HANDOFF_DIR)/MANIFEST: $(handoff_files)
 	{ echo "# made by make handoff at commit $(handoff_commit)"; \
 	  for file in $(notdir $^); do \
 	    case $$file in \
-	      *.gds) maker="make gds ($(PNR_RESULTS)/final.gds)" ;; \
+	      *.gds) maker="make $(HANDOFF_GDS_TARGET) ($(HANDOFF_GDS))" ;; \
 	      *_ihp.v) maker="make synth-ihp ($(HANDOFF_IHP_NETLIST))" ;; \
 	      *_traces.txt) maker="make netsim-traces" ;; \
 	      *) maker="make views ($(VIEWS_DIR)/$$file)" ;; \
