@@ -188,3 +188,12 @@ $(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.odb scripts/layout_picture.tcl scripts
 	python3 scripts/overlay_png.py $(ECO_FLOW)/layout_all.png $(ECO_FLOW)/layout_change.png $(ECO_FLOW)/layout_none.png $@
 
 eco-picture: $(ECO_FLOW)/layout.png
+
+# the hand-off of release 1.2, from the changed layout, its views and the patched RTL and bench
+eco_handoff_env := HANDOFF_DIR=build/handoff-1.2 HANDOFF_WORK=build/handoff-1.2-work \
+  HANDOFF_IHP_NETLIST=$(ECO_DIR)/synth_ihp/pxe.v HANDOFF_GDS=$(ECO_FLOW)/final.gds HANDOFF_GDS_TARGET=eco-gds \
+  HANDOFF_RTL="$(eco_rtl)" VIEWS_DB=$(ECO_FLOW)/final.odb VIEWS_DIR=$(ECO_DIR)/views NETSIM_BENCH="$(eco_bench)"
+
+.PHONY: eco-handoff eco-handoff-check eco-handoff-check-fault
+eco-handoff eco-handoff-check eco-handoff-check-fault: eco-sources eco-synth-ihp eco-gds
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(eco_handoff_env)

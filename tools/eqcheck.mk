@@ -37,7 +37,7 @@ handoff_equivalence := $(HANDOFF_WORK)/equivalence
 $(handoff_equivalence)/passed: $(HANDOFF_DIR)/$(PNR_DESIGN).v $(SYNTH_RTL) tools/eqcheck/placed.yaml $(PNR_SRAM_LIB)
 	rm -rf $(handoff_equivalence)
 	mkdir -p $(handoff_equivalence)/in
-	$(call eqcheck_scan_off,$(handoff_equivalence),$<,$(PNR_SRAM_LIB))
+	$(call eqcheck_scan_off,$(handoff_equivalence),$<,$(PNR_SRAM_LIB),$(HANDOFF_RTL))
 	touch $@
 
 .PHONY: handoff-equivalence
