@@ -1,0 +1,659 @@
+--- a/tb/pxe_reference.sv
++++ b/tb/pxe_reference.sv
+@@ -18,6 +18,7 @@
+ 
+   // registers
+   logic [1:0]  control;
++  logic        crc_error = 1'b0;
+   logic [5:0]  pacing;
+   logic [2:0]  tx_sequence;
+   logic [2:0]  rx_expected;
+@@ -117,6 +118,20 @@
+   bus_word_t   built [0:135];
+   int          built_count;
+   logic        built_unknown;
++  logic        built_crc_error = 1'b0;
++
++  // CONTROL writes not yet performed, each with the first and last cycle in which the core can perform it
++  typedef struct packed {
++    logic   armed;
++    longint first;
++    longint last;
++  } control_write_t;
++
++  control_write_t control_writes [$];
++  longint      crc_error_changed = 0;
++  longint      read_started = 0;
++  int          crc_errors_armed = 0;
++  int          crc_errors_sent = 0;
+ 
+   function automatic void complain(input string message);
+     errors++;
+@@ -141,6 +156,10 @@
+     in_reset = 1'b1;
+     edges_after_reset = 0;
+     control = 2'b10;
++    if (crc_error)
++      crc_error_changed = now + 1;
++    crc_error = 1'b0;
++    control_writes.delete();
+     pacing = 6'd32;
+     tx_sequence = 3'd0;
+     rx_expected = 3'd0;
+@@ -680,6 +699,68 @@
+     end
+   endfunction
+ 
++  // crc-16 error
++  function automatic void crc_error_write(input logic armed, input longint first, input longint last);
++    control_write_t item;
++    item.armed = armed;
++    item.first = first;
++    item.last = last;
++    control_writes.push_back(item);
++  endfunction
++
++  // the ring has reported the open write performed by this cycle
++  function automatic void crc_error_performed(input longint last);
++    foreach (control_writes[i])
++      if (control_writes[i].last > last)
++        control_writes[i].last = last;
++  endfunction
++
++  function automatic void crc_error_set(input logic armed, input longint from);
++    if (armed && !crc_error)
++      crc_errors_armed++;
++    if (armed != crc_error)
++      crc_error_changed = from;
++    crc_error = armed;
++  endfunction
++
++  // a write in cycle W sets the bit from cycle W + 1
++  function automatic void crc_error_advance(input longint at);
++    while (control_writes.size() > 0 && control_writes[0].last < at) begin
++      crc_error_set(control_writes[0].armed, control_writes[0].last + 1);
++      void'(control_writes.pop_front());
++    end
++  endfunction
++
++  // The header whose word 2 leaves the output register at edge at (cycle F + 2) samples the bit there and
++  // clears it. Returns 2 when an open write may fall on either side of the sample.
++  function automatic int crc_error_sample(input longint at);
++    crc_error_advance(at);
++    if (control_writes.size() > 0 && control_writes[0].first < at) begin
++      if (control_writes[0].armed != crc_error)
++        return 2;
++      if (crc_error)
++        complain("bench: a write with bit 2 set, of an unknown cycle, meets a header with the error armed");
++    end
++    if (!crc_error)
++      return 0;
++    crc_errors_sent++;
++    crc_error_set(1'b0, at + 1);
++    return 1;
++  endfunction
++
++  // the checker's answer to a sample that returned 2; the bit is clear after the header either way
++  function automatic void crc_error_seen(input logic corrupted, input longint at);
++    if (corrupted == control_writes[0].armed) begin
++      crc_error_set(control_writes[0].armed, at);
++      void'(control_writes.pop_front());
++    end else begin
++      control_writes[0].first = at;
++    end
++    if (corrupted)
++      crc_errors_sent++;
++    crc_error_set(1'b0, at + 1);
++  endfunction
++
+   // register writes, applied once the core has performed them
+   function automatic void write(input logic [15:0] address, input logic [31:0] data);
+     if (address >= SCRIPT_BASE && address < SCRIPT_BASE + 16'h0400) begin
+@@ -790,7 +871,13 @@
+     end
+     case (address)
+       ID: return ID_VALUE;
+-      CONTROL: return {30'd0, control};
++      CONTROL: begin
++        // a read whose cycle is not known exactly returns either value of a bit that changed meanwhile
++        crc_error_advance(now);
++        if (crc_error_changed > read_started || control_writes.size() > 0 && control_writes[0].first < now)
++          dont_care[2] = 1'b1;
++        return {29'd0, crc_error, control};
++      end
+       PACING: return {26'd0, pacing};
+       TX_SEQUENCE: return {29'd0, tx_sequence};
+       RX_SEQUENCE: return {29'd0, rx_expected};
+@@ -855,6 +942,8 @@
+     crc = header_crc(word0[31:0], word0[63:32], word1[31:0]);
+     built[0] = {8'h0F, word0[31:0], EPF, SHP, SHP, SHP};
+     built[1] = {8'h00, word1[31:0], word0[63:32]};
++    if (built_crc_error)
++      crc[10] = !crc[10];
+     if (packet.kind == PACKET_DATA)
+       built[2] = {8'hF0, EPF, SDP, SDP, SDP, lcw, crc};
+     else
+--- a/tb/pxe_tb.sv
++++ b/tb/pxe_tb.sv
+@@ -183,6 +183,11 @@
+   logic        scramble_changing = 1'b0;
+   longint      pacing_stable_from = 64'h7FFF_FFFF_FFFF_FFFF;
+ 
++  // the crc-16 error the model expects on the header in progress, 2 for either, and the edge of its word 2
++  int          tx_crc_error = 0;
++  longint      tx_crc_edge = 0;
++  logic        tx_corrupted = 1'b0;
++
+   // packets in the order they left, with the header each reply answers
+   typedef struct packed {
+     longint     start;
+@@ -191,6 +196,8 @@
+     logic [2:0] number;
+     longint     framing_edge;
+     longint     header_edge;
++    longint     crc_edge;
++    logic       corrupted;
+   } sent_t;
+ 
+   sent_t       sent_log [$];
+@@ -222,10 +229,12 @@
+   function automatic void check_packet_fields();
+     logic [15:0] lcw;
+     logic [15:0] crc;
++    logic [15:0] expected;
+     logic [31:0] c;
+     logic [31:0] dw0;
+     logic [31:0] dw1;
+     logic [31:0] dw2;
++    tx_corrupted = 1'b0;
+     if (tx_word_count == 1) begin
+       lcw = tx_words[0].data[47:32];
+       if (tx_words[0].data[63:48] != lcw)
+@@ -239,9 +248,15 @@
+     dw2 = tx_words[1].data[63:32];
+     crc = tx_words[2].data[15:0];
+     lcw = tx_words[2].data[31:16];
+-    if (header_crc(dw0, dw1, dw2) != crc)
+-      fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h", dw0, dw1, dw2, crc,
+-                     header_crc(dw0, dw1, dw2)));
++    expected = header_crc(dw0, dw1, dw2);
++    tx_corrupted = (crc == (expected ^ 16'h0400));
++    if (tx_crc_error == 2)
++      reference.crc_error_seen(tx_corrupted, tx_crc_edge);
++    else if (tx_crc_error == 1)
++      expected[10] = !expected[10];
++    if (crc != expected && !(tx_crc_error == 2 && tx_corrupted))
++      fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h%s", dw0, dw1, dw2, crc,
++                     expected, tx_crc_error == 1 ? ", the error armed" : ""));
+     if (crc5_field(lcw[10:0]) != lcw[15:11])
+       fail($sformatf("transmitted link control word %04h with a wrong CRC-5", lcw));
+     if (sequence_open && lcw[2:0] == sequence_written && lcw[2:0] != reference.tx_sequence) begin
+@@ -353,9 +368,12 @@
+     logic matched = 1'b0;
+     logic is_header = (tx_word_count > 1);
+     check_packet_fields();
++    reference.built_crc_error = tx_corrupted;
+     record = '0;
+     record.start = tx_start;
+     record.number = is_header ? tx_words[2].data[18:16] : 3'd0;
++    record.crc_edge = is_header ? tx_crc_edge : 0;
++    record.corrupted = tx_corrupted;
+     while (!matched) begin
+       if (reference.replies.size() > 0 && reference.replies[0].header_edge + 11 <= tx_start) begin
+         reply = reference.replies[0];
+@@ -390,6 +408,7 @@
+       break;
+     end
+     sent_log.push_back(record);
++    reference.built_crc_error = 1'b0;
+     reference.reply_in_progress = 1'b0;
+     if (is_header)
+       reference.tx_sequence++;
+@@ -479,6 +498,8 @@
+ 
+     tx_words[tx_word_count++] = word;
+     if (tx_word_count == 3) begin
++      tx_crc_edge = cycle;
++      tx_crc_error = reference.crc_error_sample(cycle);
+       if (word.k == 8'hF0 && word.data[63:32] == {EPF, SDP, SDP, SDP})
+         return;
+       if (word.k == 8'h00 && word.data[63:32] == 32'h0) begin
+@@ -589,6 +610,15 @@
+     task write_register(input logic [15:0] address, input logic [31:0] data);
+       int status;
+       reference.write_started = cycle;
++      if (address == CONTROL) begin
++        reference.crc_error_write(data[2], cycle, 64'h7FFF_FFFF_FFFF_FFFF);
++        ring.write(address, data, 1'b1, status);
++        if (status != STATUS_ACCEPTED)
++          fail($sformatf("write of %04h ended %s", address, status_name(status)));
++        reference.crc_error_performed(cycle);
++        reference.write(address, data);
++        return;
++      end
+       // the model starts the sequencer once the write is accepted, so that it expects the first packet in time
+       if (address == SEQ_CONTROL && data[1:0] == 2'b01) begin
+         ring.write(address, data, 1'b0, status);
+@@ -625,6 +655,7 @@
+ 
+     task read_register(input logic [15:0] address, output logic [31:0] data);
+       int status;
++      reference.read_started = cycle;
+       ring.read(address, data, status);
+       if (status != STATUS_DONE)
+         fail($sformatf("read of %04h ended %s", address, status_name(status)));
+@@ -677,7 +708,7 @@
+       partner.header(key[31:0], {16'h0000, key[47:32]}, dw2, 8'h00, sequence_number, bad_crc);
+     endfunction
+ 
+-    task set_control(input logic [1:0] value);
++    task set_control(input logic [2:0] value);
+       scramble_changing = (value[1] != reference.control[1]);
+       write_register(CONTROL, value);
+       partner.scramble_on = value[1];
+@@ -855,6 +886,9 @@
+     // workload
+     task test_workload();
+       int iterations = 0;
++      int readbacks = 0;
++      longint frame_cycle;
++      int number;
+       set_control(2'b11);
+       load_templates(1'b1);
+       set_rule(0, 48'h0000_0000_0008, 48'h0000_0000_001F, 1'b1, REPLY_LGOOD);
+@@ -882,9 +916,19 @@
+             tick();
+         end
+ 
+-        // ring: template readback while both directions stream
+-        for (int entry = 0; reference.seq_running; entry = (entry + 7) % 128)
++        // ring: template readback while both directions stream, and the crc-16 error armed now and then
++        for (int entry = 0; reference.seq_running; entry = (entry + 7) % 128) begin
+           check_register(TEMPLATE_BASE + 16'(2 * (T_BIG + 2 + entry) + entry % 2), "template readback");
++          if (++readbacks % 3 == 1) begin
++            if (access_delay < 0)
++              measure_access_delay();
++            aligned_write(CONTROL, 32'h7, frame_cycle, number);
++            reference.crc_error_write(1'b1, frame_cycle + access_delay, frame_cycle + access_delay);
++            close_access(number, "CONTROL write");
++            reference.write(CONTROL, 32'h7);
++            check_register(CONTROL, "armed while streaming");
++          end
++        end
+       join
+ 
+       settle();
+@@ -892,6 +936,10 @@
+       for (int i = 0; i < reference.capture_entries && i < 512; i++)
+         check_capture_entry(i);
+       check_counters();
++      $display("crc error: armed %0d times, %0d headers corrupted, %0d readbacks", reference.crc_errors_armed,
++               reference.crc_errors_sent, readbacks);
++      if (reference.crc_errors_sent < 4)
++        fail($sformatf("bench: the workload corrupted %0d headers, expected 4 or more", reference.crc_errors_sent));
+       $display("FIGURE payload_cycles %0d", max_payload_cycles);
+       if (max_payload_cycles != 128)
+         fail($sformatf("a 1,024-byte payload took %0d cycles at 32 in 32", max_payload_cycles));
+@@ -2560,6 +2608,354 @@
+       check_counters();
+     endtask
+ 
++    // crc-16 error
++    // An aligned frame is performed in the core a fixed number of cycles after it starts. A read of
++    // TIMESTAMP_LOW in that position returns the counter in its access cycle, which gives the number, so the
++    // model knows the cycle of each aligned CONTROL write without looking inside the core.
++    longint access_delay = -1;
++    int     race_hits [string];
++
++    task measure_access_delay();
++      longint frame_cycle;
++      int number;
++      int status;
++      logic reset_seen;
++      logic [31:0] data;
++      ring_sync();
++      ring.wait_idle();
++      ring_tick(12);
++      while (ring_cycle % 5 != 4)
++        ring_tick();
++      number = ring.send(ring.make_frame(8'd0, RING_READ, 3'd0, TIMESTAMP_LOW, 32'h0));
++      @(posedge ring_clk);
++      frame_cycle = cycle;
++      ring.wait_status(number, status, reset_seen);
++      if (status != STATUS_PENDING)
++        fail($sformatf("aligned read of TIMESTAMP_LOW answered %s", status_name(status)));
++      ring.finish(ring_cycle, status, data);
++      if (status != STATUS_DONE)
++        fail($sformatf("aligned read of TIMESTAMP_LOW ended %s", status_name(status)));
++      access_delay = longint'(data) + reference.first_edge - frame_cycle;
++      $display("aligned frames are performed %0d cycles after they start", access_delay);
++    endtask
++
++    // an aligned CONTROL write, then two ACKs, the first with its word 2 formed about offset cycles after the
++    // write's cycle
++    task crc_race(input logic [2:0] value, input int offset, output sent_t first, output sent_t second,
++                  output longint write_cycle);
++      longint frame_cycle;
++      int number;
++      int seen;
++      if (access_delay < 0)
++        measure_access_delay();
++      aligned_write(CONTROL, {29'd0, value}, frame_cycle, number);
++      write_cycle = frame_cycle + access_delay;
++      reference.crc_error_write(value[2], write_cycle, write_cycle);
++      tick();
++
++      // at full pacing the reply's word 2 is formed 11 cycles after the header's last symbol
++      if (!partner.align_end(write_cycle + offset - 11, 20))
++        fail("bench: partner can't place the header");
++      seen = sent_log.size();
++      send_key(KEY_ACK);
++      partner.idle(160);
++      send_key(KEY_ACK);
++      close_access(number, "CONTROL write");
++      reference.write(CONTROL, {29'd0, value});
++      settle(10);
++      if (sent_log.size() != seen + 2 || !sent_log[seen].reply || !sent_log[seen + 1].reply)
++        fail("bench: no two ACKs in a CONTROL race");
++      first = sent_log[seen];
++      second = sent_log[seen + 1];
++    endtask
++
++    function void race_hit(input string name);
++      if (race_hits.exists(name))
++        race_hits[name]++;
++      else
++        race_hits[name] = 1;
++    endfunction
++
++    // The class of each case comes from the write's cycle W and the edge F of the first header's word 2. The
++    // header is on the bus from the cycle after its first word leaves to the cycle after its word 2 leaves.
++    task crc_race_case(input string kind, input int offset);
++      sent_t  first;
++      sent_t  second;
++      longint write_cycle;
++      longint formed;
++      logic   on_bus;
++      logic   armed = (kind != "arm");
++      logic   value = (kind != "disarm");
++      logic   expect_first;
++      logic   expect_second;
++      string  name;
++      if (armed) begin
++        set_control(3'b111);
++        check_register(CONTROL, "armed before a race");
++      end
++      crc_race({value, 2'b11}, offset, first, second, write_cycle);
++      formed = first.crc_edge - 2;
++      on_bus = write_cycle > first.start && write_cycle <= first.crc_edge + 1;
++      if (write_cycle - formed < 0)
++        name = $sformatf("%s before F", kind);
++      else if (write_cycle - formed > 2)
++        name = $sformatf("%s after F + 2", kind);
++      else if (write_cycle == formed)
++        name = $sformatf("%s in F", kind);
++      else
++        name = $sformatf("%s in F + %0d", kind, write_cycle - formed);
++      race_hit(name);
++      if (on_bus && write_cycle <= formed + 1)
++        race_hit($sformatf("%s while the header is on the bus, acting on it", kind));
++      else if (on_bus)
++        race_hit($sformatf("%s while the header is on the bus, acting on the next", kind));
++
++      // a write in F + 1 or earlier acts on the header, later ones on the next
++      expect_first = (write_cycle <= formed + 1) ? value : armed;
++      expect_second = (write_cycle <= formed + 1) ? 1'b0 : value;
++      if (first.corrupted != expect_first || second.corrupted != expect_second)
++        fail($sformatf("%s (word 2 formed %0d cycles after the write): %s of two headers corrupted, expected %s",
++                       name, formed - write_cycle, pair_name(first.corrupted, second.corrupted),
++                       pair_name(expect_first, expect_second)));
++      check_register(CONTROL, "after a race");
++    endtask
++
++    // an aligned read of CONTROL with the error armed and an ACK whose word 2 is formed about offset cycles
++    // after the read's cycle; the bit reads 1 up to cycle F + 2
++    task crc_read_race(input int offset);
++      longint frame_cycle;
++      longint read_cycle;
++      longint formed;
++      int number;
++      int status;
++      int seen;
++      logic reset_seen;
++      logic [31:0] data;
++      logic expected;
++      string name;
++      set_control(3'b111);
++      ring_sync();
++      ring.wait_idle();
++      ring_tick(12);
++      while (ring_cycle % 5 != 4)
++        ring_tick();
++      number = ring.send(ring.make_frame(8'd0, RING_READ, 3'd0, CONTROL, 32'h0));
++      @(posedge ring_clk);
++      frame_cycle = cycle;
++      read_cycle = frame_cycle + access_delay;
++      tick();
++      if (!partner.align_end(read_cycle + offset - 11, 20))
++        fail("bench: partner can't place the header");
++      seen = sent_log.size();
++      send_key(KEY_ACK);
++      ring.wait_status(number, status, reset_seen);
++      if (status != STATUS_PENDING)
++        fail($sformatf("aligned read of CONTROL answered %s", status_name(status)));
++      ring.finish(ring_cycle, status, data);
++      if (status != STATUS_DONE)
++        fail($sformatf("aligned read of CONTROL ended %s", status_name(status)));
++      settle(10);
++      if (sent_log.size() != seen + 1 || !sent_log[seen].corrupted)
++        fail("bench: no corrupted ACK in a CONTROL read race");
++      formed = sent_log[seen].crc_edge - 2;
++      if (read_cycle < formed + 2)
++        name = "read before F + 2";
++      else if (read_cycle > formed + 3)
++        name = "read after F + 3";
++      else
++        name = $sformatf("read in F + %0d", read_cycle - formed);
++      race_hit(name);
++      expected = (read_cycle <= formed + 2);
++      if (data != {29'd0, expected, 2'b11})
++        fail($sformatf("%s: CONTROL reads %08h, expected %08h", name, data, {29'd0, expected, 2'b11}));
++    endtask
++
++    function string pair_name(input logic first, input logic second);
++      if (first && second)
++        return "both";
++      if (first)
++        return "the first";
++      if (second)
++        return "the second";
++      return "neither";
++    endfunction
++
++    function int corrupted_since(input int seen);
++      int count = 0;
++      for (int i = seen; i < sent_log.size(); i++)
++        count += sent_log[i].corrupted;
++      return count;
++    endfunction
++
++    // arms the error and sends what the script from entry holds; the first header packet is corrupted
++    task crc_script(input int entry, input string what);
++      int seen = sent_log.size();
++      set_control(3'b111);
++      start_script(entry);
++      wait_sequencer_done();
++      settle();
++      check_register(CONTROL, what);
++      if (corrupted_since(seen) != 1)
++        fail($sformatf("%0d packets corrupted for one arming with %s", corrupted_since(seen), what));
++    endtask
++
++    task test_crc_error();
++      logic [2:0] values [$] = '{3'b111, 3'b011, 3'b110, 3'b100, 3'b101, 3'b010};
++      string required_races [$] = '{"arm before F", "arm in F", "arm in F + 1", "arm in F + 2", "arm after F + 2",
++                                    "arm while the header is on the bus, acting on it",
++                                    "arm while the header is on the bus, acting on the next", "disarm in F + 1",
++                                    "disarm in F + 2", "rearm in F + 1", "rearm in F + 2", "read in F + 2",
++                                    "read in F + 3"};
++      int seen;
++      int tight = 0;
++      longint base;
++
++      phase("reset value and readback of the CRC-16 error");
++      check_register(CONTROL, "reset value");
++      foreach (values[i]) begin
++        set_control(values[i]);
++        check_register(CONTROL, "write and read");
++      end
++      set_control(3'b011);
++      load_templates(1'b0);
++      load_rules();
++      script_entry(0, send_descriptor(9'(T_LINK), PACKET_LINK));
++      script_entry(1, send_descriptor(9'(T_HEADER), PACKET_HEADER));
++      script_entry(2, descriptor(OP_STOP, 59'd0));
++      script_entry(4, send_descriptor(9'(T_SMALL), PACKET_DATA, 8'(SMALL_WORDS)));
++      script_entry(5, send_descriptor(9'(T_HEADER), PACKET_HEADER));
++      script_entry(6, descriptor(OP_STOP, 59'd0));
++      script_entry(8, send_descriptor(9'(T_HEADER), PACKET_HEADER));
++      script_entry(9, descriptor(OP_STOP, 59'd0));
++      script_entry(10, wait_descriptor(20'd0, 4'b0001, 32'd0));
++      script_entry(11, send_descriptor(9'(T_HEADER), PACKET_HEADER));
++      script_entry(12, send_descriptor(9'(T_SMALL), PACKET_DATA, 8'(SMALL_WORDS)));
++      script_entry(13, descriptor(OP_STOP, 59'd0));
++      ring_sync();
++
++      phase("link commands pass and the next reply header is corrupted");
++      seen = sent_log.size();
++      set_control(3'b111);
++      send_key(KEY_LGOOD);
++      settle();
++      check_register(CONTROL, "armed after an LGOOD");
++      send_key(KEY_ACK);
++      partner.idle(100);
++      send_key(KEY_ERDY);
++      settle();
++      check_register(CONTROL, "after the corrupted header");
++      if (corrupted_since(seen) != 1 || !sent_log[seen + 1].corrupted)
++        fail("the ACK after an LGOOD was not the one header corrupted");
++
++      phase("scripted packets: a link command passes, then the header packet, or the data packet's header");
++      crc_script(0, "a scripted link command and header packet");
++      crc_script(4, "a scripted data packet and header packet");
++      crc_script(8, "a scripted header packet");
++
++      phase("disarmed by a write of 0");
++      seen = sent_log.size();
++      set_control(3'b111);
++      set_control(3'b011);
++      check_register(CONTROL, "disarmed");
++      start_script(4);
++      wait_sequencer_done();
++      send_key(KEY_ACK);
++      settle();
++      if (corrupted_since(seen) != 0)
++        fail("header corrupted after the error was disarmed");
++
++      phase("scrambling off");
++      set_control(3'b001);
++      crc_script(8, "scrambling off");
++      set_control(3'b011);
++
++      phase("two scripted packets and an ACK back to back with the error armed");
++      for (int offset = 4; offset < 12; offset++) begin
++        set_control(3'b111);
++        start_script(10);
++        tick(20);
++        base = cycle + 30;
++        if (!partner.align_end(base + offset, 20))
++          fail("bench: partner can't place the header");
++        seen = sent_log.size();
++        send_key(KEY_ACK);
++        while (cycle < base - 1)
++          tick();
++        trig_in[0] = 1'b1;
++        tick();
++        trig_in[0] = 1'b0;
++        settle(10);
++        if (sent_log.size() != seen + 3)
++          fail($sformatf("bench: %0d packets after two SENDs and one ACK", sent_log.size() - seen));
++        if (!sent_log[seen].corrupted || corrupted_since(seen) != 1)
++          fail($sformatf("%0d of three header packets from %0d corrupted, expected the first alone",
++                         corrupted_since(seen), sent_log[seen].start));
++        if (sent_log[seen + 1].start - sent_log[seen].start <= 4 &&
++            sent_log[seen + 2].start - sent_log[seen + 1].start <= 7)
++          tight++;
++        if (sent_log[seen].reply)
++          race_hit("armed, the ACK first of three");
++        else
++          race_hit("armed, a scripted packet first of three");
++      end
++      if (tight == 0)
++        fail("bench: the three header packets never followed each other closely");
++
++      phase("CONTROL writes swept across a header's word 2");
++      for (int offset = -4; offset <= 4; offset++)
++        crc_race_case("arm", offset);
++      set_pacing(16);
++      tick(64);
++      for (int offset = -3; offset <= 3; offset++)
++        crc_race_case("arm", offset);
++      set_pacing(32);
++      tick(64);
++      for (int offset = -3; offset <= 2; offset++)
++        crc_race_case("disarm", offset);
++      for (int offset = -3; offset <= 1; offset++)
++        crc_race_case("rearm", offset);
++      for (int offset = -5; offset <= 0; offset++)
++        crc_read_race(offset);
++
++      phase("a core reset with the error armed, and a header cut off by it");
++      for (int cut = 0; cut < 2; cut++) begin
++        set_control(3'b111);
++        check_register(CONTROL, "armed before a core reset");
++        if (cut) begin
++          start_script(10);
++          tick(20);
++          trig_in[0] = 1'b1;
++          tick();
++          trig_in[0] = 1'b0;
++          wait_packet_start();
++        end
++        ring.allow_not_ready = 1'b1;
++        core_reset_pulse(60.0);
++        ring_after_core_reset();
++        ring.allow_not_ready = 1'b0;
++        check_register(CONTROL, "after a core reset");
++
++        // matching stays off, so the script alone sends headers until CONTROL is written again
++        seen = sent_log.size();
++        start_script(4);
++        wait_sequencer_done();
++        settle();
++        if (corrupted_since(seen) != 0)
++          fail("header corrupted after a core reset cleared the error");
++        crc_script(8, "armed again after a core reset");
++        set_control(3'b011);
++        load_rules();
++      end
++
++      foreach (race_hits[name])
++        $display("crc error race: %s, %0d cases", name, race_hits[name]);
++      $display("crc error: armed %0d times, %0d headers corrupted", reference.crc_errors_armed,
++               reference.crc_errors_sent);
++      foreach (required_races[i])
++        if (!race_hits.exists(required_races[i]))
++          fail($sformatf("bench: no case of %s", required_races[i]));
++    endtask
++
+   endclass
+ 
+   bench_actions actions;
+@@ -2581,6 +2977,7 @@
+       "ring": actions.test_ring();
+       "core_reset": actions.test_core_reset();
+       "ring_reset": actions.test_ring_reset();
++      "crc_error": actions.test_crc_error();
+       default: fail({"unknown test ", test});
+     endcase
+     actions.settle();
