@@ -169,26 +169,28 @@
      if (tx_word_count == 1) begin
        lcw = tx_words[0].data[47:32];
        if (tx_words[0].data[63:48] != lcw)
-@@ -239,9 +248,15 @@
+@@ -239,9 +248,18 @@
      dw2 = tx_words[1].data[63:32];
      crc = tx_words[2].data[15:0];
      lcw = tx_words[2].data[31:16];
 -    if (header_crc(dw0, dw1, dw2) != crc)
--      fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h", dw0, dw1, dw2, crc,
--                     header_crc(dw0, dw1, dw2)));
 +    expected = header_crc(dw0, dw1, dw2);
 +    tx_corrupted = (crc == (expected ^ 16'h0400));
 +    if (tx_crc_error == 2)
 +      reference.crc_error_seen(tx_corrupted, tx_crc_edge);
 +    else if (tx_crc_error == 1)
 +      expected[10] = !expected[10];
-+    if (crc != expected && !(tx_crc_error == 2 && tx_corrupted))
-+      fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h%s", dw0, dw1, dw2, crc,
-+                     expected, tx_crc_error == 1 ? ", the error armed" : ""));
++    if (crc != expected && tx_crc_error == 1)
++      fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h with the error armed", dw0,
++                     dw1, dw2, crc, expected));
++    else if (crc != expected && !(tx_crc_error == 2 && tx_corrupted))
+       fail($sformatf("transmitted header %08h %08h %08h with CRC-16 %04h, expected %04h", dw0, dw1, dw2, crc,
+-                     header_crc(dw0, dw1, dw2)));
++                     expected));
      if (crc5_field(lcw[10:0]) != lcw[15:11])
        fail($sformatf("transmitted link control word %04h with a wrong CRC-5", lcw));
      if (sequence_open && lcw[2:0] == sequence_written && lcw[2:0] != reference.tx_sequence) begin
-@@ -353,9 +368,12 @@
+@@ -353,9 +371,12 @@
      logic matched = 1'b0;
      logic is_header = (tx_word_count > 1);
      check_packet_fields();
@@ -201,7 +203,7 @@
      while (!matched) begin
        if (reference.replies.size() > 0 && reference.replies[0].header_edge + 11 <= tx_start) begin
          reply = reference.replies[0];
-@@ -390,6 +408,7 @@
+@@ -390,6 +411,7 @@
        break;
      end
      sent_log.push_back(record);
@@ -209,7 +211,7 @@
      reference.reply_in_progress = 1'b0;
      if (is_header)
        reference.tx_sequence++;
-@@ -479,6 +498,8 @@
+@@ -479,6 +501,8 @@
  
      tx_words[tx_word_count++] = word;
      if (tx_word_count == 3) begin
@@ -218,7 +220,7 @@
        if (word.k == 8'hF0 && word.data[63:32] == {EPF, SDP, SDP, SDP})
          return;
        if (word.k == 8'h00 && word.data[63:32] == 32'h0) begin
-@@ -589,6 +610,15 @@
+@@ -589,6 +613,15 @@
      task write_register(input logic [15:0] address, input logic [31:0] data);
        int status;
        reference.write_started = cycle;
@@ -234,7 +236,7 @@
        // the model starts the sequencer once the write is accepted, so that it expects the first packet in time
        if (address == SEQ_CONTROL && data[1:0] == 2'b01) begin
          ring.write(address, data, 1'b0, status);
-@@ -625,6 +655,7 @@
+@@ -625,6 +658,7 @@
  
      task read_register(input logic [15:0] address, output logic [31:0] data);
        int status;
@@ -242,7 +244,7 @@
        ring.read(address, data, status);
        if (status != STATUS_DONE)
          fail($sformatf("read of %04h ended %s", address, status_name(status)));
-@@ -677,7 +708,7 @@
+@@ -677,7 +711,7 @@
        partner.header(key[31:0], {16'h0000, key[47:32]}, dw2, 8'h00, sequence_number, bad_crc);
      endfunction
  
@@ -251,7 +253,7 @@
        scramble_changing = (value[1] != reference.control[1]);
        write_register(CONTROL, value);
        partner.scramble_on = value[1];
-@@ -855,6 +886,9 @@
+@@ -855,6 +889,9 @@
      // workload
      task test_workload();
        int iterations = 0;
@@ -261,7 +263,7 @@
        set_control(2'b11);
        load_templates(1'b1);
        set_rule(0, 48'h0000_0000_0008, 48'h0000_0000_001F, 1'b1, REPLY_LGOOD);
-@@ -882,9 +916,19 @@
+@@ -882,9 +919,19 @@
              tick();
          end
  
@@ -283,7 +285,7 @@
        join
  
        settle();
-@@ -892,6 +936,10 @@
+@@ -892,6 +939,10 @@
        for (int i = 0; i < reference.capture_entries && i < 512; i++)
          check_capture_entry(i);
        check_counters();
@@ -294,7 +296,7 @@
        $display("FIGURE payload_cycles %0d", max_payload_cycles);
        if (max_payload_cycles != 128)
          fail($sformatf("a 1,024-byte payload took %0d cycles at 32 in 32", max_payload_cycles));
-@@ -2560,6 +2608,354 @@
+@@ -2560,6 +2611,354 @@
        check_counters();
      endtask
  
@@ -649,7 +651,7 @@
    endclass
  
    bench_actions actions;
-@@ -2581,6 +2977,7 @@
+@@ -2581,6 +2980,7 @@
        "ring": actions.test_ring();
        "core_reset": actions.test_core_reset();
        "ring_reset": actions.test_ring_reset();
