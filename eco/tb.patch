@@ -296,7 +296,7 @@
        $display("FIGURE payload_cycles %0d", max_payload_cycles);
        if (max_payload_cycles != 128)
          fail($sformatf("a 1,024-byte payload took %0d cycles at 32 in 32", max_payload_cycles));
-@@ -2560,6 +2611,354 @@
+@@ -2560,6 +2611,353 @@
        check_counters();
      endtask
  
@@ -406,9 +406,8 @@
 +      expect_first = (write_cycle <= formed + 1) ? value : armed;
 +      expect_second = (write_cycle <= formed + 1) ? 1'b0 : value;
 +      if (first.corrupted != expect_first || second.corrupted != expect_second)
-+        fail($sformatf("%s (word 2 formed %0d cycles after the write): %s of two headers corrupted, expected %s",
-+                       name, formed - write_cycle, pair_name(first.corrupted, second.corrupted),
-+                       pair_name(expect_first, expect_second)));
++        fail($sformatf("%s (W - F = %0d): %s of two headers corrupted, expected %s", name, write_cycle - formed,
++                       pair_name(first.corrupted, second.corrupted), pair_name(expect_first, expect_second)));
 +      check_register(CONTROL, "after a race");
 +    endtask
 +
@@ -651,7 +650,7 @@
    endclass
  
    bench_actions actions;
-@@ -2581,6 +2980,7 @@
+@@ -2581,6 +2979,7 @@
        "ring": actions.test_ring();
        "core_reset": actions.test_core_reset();
        "ring_reset": actions.test_ring_reset();
