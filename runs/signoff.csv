@@ -15,3 +15,19 @@ pxe,setup_slack_ns,1.69539
 pxe,synth_cells,21552
 pxe,timed_endpoints,31024
 pxe,wire_length_um,2.81906e+06
+pxe-eco,bench_payload_cycles,128
+pxe-eco,bench_reply_cycles,12
+pxe-eco,bench_ring_service_cycles,55
+pxe-eco,cell_area_um2,375793
+pxe-eco,core_area_um2,5.4661e+06
+pxe-eco,die_area_um2,5.57308e+06
+pxe-eco,excepted_endpoints,8102
+pxe-eco,exceptions,10
+pxe-eco,hold_slack_ns,0.113443
+pxe-eco,max_delays_ns,12.5
+pxe-eco,period_ns,12.5
+pxe-eco,power_mw,101.661
+pxe-eco,setup_slack_ns,1.69539
+pxe-eco,synth_cells,21571
+pxe-eco,timed_endpoints,31036
+pxe-eco,wire_length_um,2.82318e+06
