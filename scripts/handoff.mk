@@ -3,6 +3,7 @@ HANDOFF_WORK ?= build/handoff-work
 HANDOFF_IHP_NETLIST ?= build/synth_ihp/pxe.v
 HANDOFF_GDS ?= $(PNR_RESULTS)/final.gds
 HANDOFF_GDS_TARGET ?= gds
+HANDOFF_IHP_TARGET ?= synth-ihp
 # the RTL that the hand-off netlist is proved against, when not the released one
 HANDOFF_RTL ?=
 
@@ -39,7 +40,7 @@ $(HANDOFF_DIR)/$(PNR_DESIGN).v: $(VIEWS_DIR)/$(PNR_DESIGN).v
 	$(call handoff_copy,$<,views,//)
 
 $(HANDOFF_DIR)/$(PNR_DESIGN)_ihp.v: $(HANDOFF_IHP_NETLIST)
-	$(call handoff_copy,$<,synth-ihp,//)
+	$(call handoff_copy,$<,$(HANDOFF_IHP_TARGET),//)
 
 $(HANDOFF_DIR)/$(PNR_DESIGN)_%.lib: $(VIEWS_DIR)/$(PNR_DESIGN)_%.lib
 	$(call handoff_copy,$<,views,/*,*/)
@@ -71,7 +72,7 @@ $(HANDOFF_DIR)/MANIFEST: $(handoff_files)
 	  for file in $(notdir $^); do \
 	    case $$file in \
 	      *.gds) maker="make $(HANDOFF_GDS_TARGET) ($(HANDOFF_GDS))" ;; \
-	      *_ihp.v) maker="make synth-ihp ($(HANDOFF_IHP_NETLIST))" ;; \
+	      *_ihp.v) maker="make $(HANDOFF_IHP_TARGET) ($(HANDOFF_IHP_NETLIST))" ;; \
 	      *_traces.txt) maker="make netsim-traces" ;; \
 	      *) maker="make views ($(VIEWS_DIR)/$$file)" ;; \
 	    esac; \
