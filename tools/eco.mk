@@ -191,7 +191,8 @@ eco-picture: $(ECO_FLOW)/layout.png
 
 # the hand-off of release 1.2, from the changed layout, its views and the patched RTL and bench
 eco_handoff_env := HANDOFF_DIR=build/handoff-1.2 HANDOFF_WORK=build/handoff-1.2-work \
-  HANDOFF_IHP_NETLIST=$(ECO_DIR)/synth_ihp/pxe.v HANDOFF_GDS=$(ECO_FLOW)/final.gds HANDOFF_GDS_TARGET=eco-gds \
+  HANDOFF_IHP_NETLIST=$(ECO_DIR)/synth_ihp/pxe.v HANDOFF_IHP_TARGET=eco-synth-ihp HANDOFF_GDS=$(ECO_FLOW)/final.gds \
+  HANDOFF_GDS_TARGET=eco-gds \
   HANDOFF_RTL="$(eco_rtl)" VIEWS_DB=$(ECO_FLOW)/final.odb VIEWS_DIR=$(ECO_DIR)/views NETSIM_BENCH="$(eco_bench)"
 
 .PHONY: eco-handoff eco-handoff-check eco-handoff-check-fault
