@@ -141,3 +141,21 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`011-metal-only-change`, first patch (flop-driven leg)
+     - eco/ of bd2e4bf on the 1.1 database
+     - sign-off of the ECO configuration, SIGNOFF FAIL on the bench run not yet written and the record not yet made
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793
+   * - :doc:`011-metal-only-change`, final patch
+     - eco/ of 52aa66a, signed off at a921de7
+     - sign-off of the ECO configuration, SIGNOFF PASS, 31 passed
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793
