@@ -754,7 +754,7 @@ The RTL of release 1.1 stays frozen, so that make rebuilds the 1.1 database exac
 
 The output register takes ``tx_data[10]`` as ``scrambled_data[10] XOR (crc_error AND crc_word_scrambled)``. The scrambler adds its keystream bit by bit, so inverting the bit after the scrambler puts the same symbol on the bus as inverting it before, and the error state can be sampled one cycle before the word goes onto the bus and cleared in the cycle it is sent. The response register takes bit 2 as ``response_next[2] OR (selected[CONTROL] AND crc_error)``. The select is one-hot and only a register read of ``CONTROL`` loads the response with it set, so this is the read source of ``CONTROL`` bit 2, and it needs no change of the read multiplexer.
 
-No tool computes a functional patch. The changed registers' fan-in cones were taken from the synthesized netlist of the patched RTL and mapped by hand onto spares, each nearest its loads. The cones need an AND, an OR and a hold, which the mix lacks as such: the AND of the error with the scrambled stage is a ``nand2`` and an ``inv``, the hold of the error bit is an ``xor2`` of the bit with that AND (which clears it), followed by a ``mux2`` for the write, and the OR into the response register is an ``aoi21`` and an ``inv``. The decode of ``WORD_HEADER2`` is an existing net of the transmit builder (``u_tx._0189_``), and the inverse of the ``CONTROL`` write strobe is the existing net that the other ``CONTROL`` bits use (``u_regs._0105_``). The registers unit and the transmit output registers are about 1,300 um apart. The word-formed strobe crosses the band westward and the flip eastward, each with a buffer in the island halfway, and the error bit and its clear travel the 490 um between islands 25 and 32 in each direction. The error bit leaves its flop through the island's buffer, since the flop alone would drive that leg at 0.73 ns of slew at ss against the limit of 0.75 ns.
+No tool computes a functional patch. The changed registers' fan-in cones were taken from the synthesized netlist of the patched RTL and mapped by hand onto spares, each nearest its loads. The cones need an AND, an OR and a hold, which the mix lacks as such: the AND of the error with the scrambled stage is a ``nand2`` and an ``inv``, the hold of the error bit is an ``xor2`` of the bit with that AND (which clears it), followed by a ``mux2`` for the write, and the OR into the response register is an ``aoi21`` and an ``inv``. The decode of ``WORD_HEADER2`` is an existing net of the transmit builder (``u_tx._0189_``), and the inverse of the ``CONTROL`` write strobe is the existing net that the other ``CONTROL`` bits use (``u_regs._0105_``). The registers unit and the transmit output registers are about 1,300 um apart. The word-formed strobe crosses the band westward and the flip eastward, each with a buffer in the island halfway, and the error bit and its clear travel the 490 um between islands 25 and 32 in each direction. The error bit leaves its flop through the island's buffer, since the flop alone drove that leg at 0.73 ns of slew at ss against the limit of 0.75 ns (run record "Metal-only change").
 
 .. list-table:: Spares used by the change
    :header-rows: 1
@@ -804,7 +804,7 @@ No tool computes a functional patch. The changed registers' fan-in cones were ta
 
 Each spare flop's clock pin joins the leaf of the existing tree nearest to it whose sinks are registers of the same unit, so that its arrival is that of its neighbours and no branch of the tree changes. The error bit joins ``clknet_leaf_686_clk``, the leaf of ``match_enable``, the other bits of ``CONTROL`` written by the same strobe. The word-formed flop joins ``clknet_leaf_461_clk``, a leaf of the transmit builder's formed-word registers 13 um from its island. The scrambled-stage flop joins ``clknet_leaf_715_clk``, a leaf of the reply queue 14 um from its island. The nearest leaves to island 25 drive counter clock gates, whose arrival is earlier than a register's, so they are not used. Each flop's reset pin joins the nearest branch of the core reset tree.
 
-The routing is a scripted stage on the routed 1.1 database: the patch, an incremental global route of the changed nets with the router's antenna jumpers, a detailed route of those nets on met1 to met4, and the checks. No cell is added, removed, moved or resized, and met5 and via4 are not touched. A spare buffer is the only repair that metal allows, and the two halfway buffers are planned into the patch, so no repair step runs. The spare flops are not scan flops, so the three new registers stay out of the chains. Their faults and those of the gates between them need a flop at 1 that scan cannot load, and the project runs no ATPG to count them (integration notes, section Metal-only changes).
+The routing is a scripted stage on the routed 1.1 database: the patch, an incremental global route of the changed nets with the router's antenna jumpers, a detailed route of those nets on met1 to met4, and the checks. No cell is added, removed, moved or resized, and met5 and via4 are not touched. A spare buffer is the only repair that metal allows, and the four buffers of the long legs are planned into the patch, so no repair step runs. The spare flops are not scan flops, so the three new registers stay out of the chains. Their faults and those of the gates between them need a flop at 1 that scan cannot load, and the project runs no ATPG to count them (integration notes, section Metal-only changes).
 
 The ECO has its own sign-off configuration, with the same locked limits and its own goals. Its frozen check holds the start database's base layers, placement, pins, outline, ports and clock tree, with the three flops excepted as new sinks, and the met5 and via4 shapes, and goals hold the cells added, removed, moved and resized at 0. The equivalence check proves the changed layout against the synthesized netlist of the patched RTL, and the RTL check against the patched RTL.
 
