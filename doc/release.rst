@@ -10,6 +10,10 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Commit
      - Layout of commit
      - Release run
+   * - 1.2
+     - this section's commit
+     - 1.1's layout (0dc98c0) with the metal-only change of 52aa66a
+     - ``signoff run signoff/pxe_eco.toml --release`` at 746f739, SIGNOFF PASS, 32 checks (run record "Release 1.2")
    * - 1.1
      - be97756
      - 0dc98c0, with the views of 89631cc
@@ -18,6 +22,59 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - 7c847a0
      - 99f0d4f
      - ``signoff run --release`` at ea67c8b, SIGNOFF PASS, 30 checks (run record "Release 1.0")
+
+Release 1.2
+-----------
+
+Release 1.2 adds a one-shot CRC-16 error to the layout of release 1.1 as a metal-only change. Bit 2 of ``CONTROL``, written with 1, inverts bit 10 of the CRC-16 field of the next header packet sent, reply or scripted, and clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). With the bit never set the block behaves as release 1.1. The base layers, the clock tree and the power grid are those of release 1.1, and so are the outline, the pins and the targets.
+
+What changed from release 1.1:
+
+- The RTL and testbench changes are patches in eco/, applied by make to copies, so that the released sources still build release 1.1. The patched RTL adds three registers. The IHP reference is synthesized again from it.
+- The change wires 15 spares of islands 25, 32, 33 and 34 by a scripted stage on the routed 1.1 database: three spare flops on existing clock leaves, gates built from the spare mix, and a buffer on each leg of about 490 um (specification, section Metal-only change of release 1.2). No cell is added, removed, moved or resized, and met5 and via4 are unchanged. The wires use li1, met1 to met4 and the contacts and vias between them.
+- The change has its own sign-off configuration, signoff/pxe_eco.toml, with the same locked limits, a frozen table that holds the 1.1 base layers, placement, pins, outline, ports, clock tree and met5 and via4, and goals of 0 cells added, removed, moved and resized.
+- The committed views are those of release 1.2, and release 1.1's stay under views/release-1.1. The LEF is release 1.1's but for its first line, and no Liberty figure moved by more than 1.41 ps (313 of 1,638 figures at ss, the clock-to-output arcs of ``tx_data``, ``tx_k``, ``tx_valid``, ``scan_out`` and ``trig_out[2]``, the setup and hold of ``scan_in[6]`` and two clock figures).
+- The patched testbench has a directed run of the new bit, with every class of write race hit, and arms the error five times in the workload, so the trace comparison covers it.
+- The spare check takes the change's list of used spares and requires them on a clock where they are flops, with a fault case of its own.
+
+Sign-off of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/pxe_eco.toml --record`` on the changed layout of commit 52aa66a ended SIGNOFF PASS with 31 checks passed, the frozen and goals checks among them, and ``make eco-signoff-scripts`` passed with every fault case caught (run record "Metal-only change"). The release run, ``signoff run signoff/pxe_eco.toml --release`` at commit 746f739, ended SIGNOFF PASS with 32 checks passed and nothing open (run record "Release 1.2"). signoff/pxe.toml on the 1.1 layout passes as before, with 31 checks at the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ss_100C_1v60, ``func`` and ``shift``
+     - +1.695 ns, +5.847 ns
+   * - Hold slack, ff_n40C_1v95, both modes
+     - +0.113 ns
+   * - Closest paths through the change
+     - setup +4.528 ns at ss (a read of ``CONTROL``), hold +0.186 ns at ff (``access_data[2]`` into the error flop)
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 31, with 5,293 um of wire
+   * - Wire length
+     - 2,823,178 um (release 1.1: 2,819,060 um)
+   * - Clock insertion delay and skew at ss
+     - 3.62 ns, 0.331 ns
+   * - Static IR drop, fed at the strap ends
+     - 5.50 mV, 0.31%
+   * - Power on the sustained workload
+     - 101.7 mW (83.5 mW in the macros, an estimate)
+   * - Mutants, coverage
+     - 30 of 30, 19 of 20 in control logic; 99.93% of lines, 99.40% of branches
+   * - Spares left
+     - 413 of 428
+
+Open in release 1.2
+^^^^^^^^^^^^^^^^^^^
+
+- The three new flops are not scan flops: a test program must mask ``tx_data[10]`` and ``response_data[2]`` in capture, and about 80 stuck-at faults are not tested by scan (integration notes, section Metal-only changes).
+- Control mutant 95 survives, since the rule's register loads the same staged value twice and no test at the ports tells it from the design (run record "Metal-only change").
+- The testbench sweeps the write races with ACK replies, and checks scripted and data packet headers in directed cases only.
+- The items listed open for release 1.1 below stay open.
 
 Release 1.1
 -----------

@@ -159,3 +159,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`012-release-1-2`, release run
+     - 746f739, layout of 52aa66a
+     - sign-off of the ECO configuration with --release, SIGNOFF PASS, 32 passed
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793
