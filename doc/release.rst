@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 1.2
-     - this section's commit
+     - c66603d
      - 1.1's layout (0dc98c0) with the metal-only change of 52aa66a
      - ``signoff run signoff/pxe_eco.toml --release`` at 746f739, SIGNOFF PASS, 32 checks (run record "Release 1.2")
    * - 1.1
