@@ -216,10 +216,10 @@ A metal-only change uses a spare flop in these steps:
 1. Take the island nearest the flop's loads that still has a ``dff``.
 2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used.
 3. Move the flop's clock, data and reset pins off the island's tie net, and connect them to the leaf, to the data and to the nearest branch of the reset tree of the same domain.
-4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps.
+4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps (run record "Metal-only change").
 5. List the flop in the change's used list, and in the frozen check's exceptions as a new sink of the clock tree.
 
-A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program must mask those two bits in capture. About 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run.
+A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program must mask those two bits in capture. About 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run (design review, case E4).
 
 What the timing models leave out
 --------------------------------
