@@ -159,7 +159,8 @@ eco-check-spares-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
 eco-check-decap-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
 	$(eco_base_layers_env) ./tests/cases/decap_fault/run.sh $(ECO_DIR)/base_layers/decap_fault
 
-eco-signoff-scripts: eco-equivalence eco-equivalence-fault eco-clock-report check-floorplan check-floorplan-fault \
+eco-signoff-scripts: eco-equivalence eco-equivalence-fault eco-clock-report eco-clock-report-typical check-floorplan \
+  check-floorplan-fault \
   eco-check-power-sources eco-check-power-sources-fault eco-check-spares eco-check-spares-fault eco-check-decap \
   eco-check-decap-fault eco-netsim
 
