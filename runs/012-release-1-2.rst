@@ -61,3 +61,25 @@ Views
      - 1.38 (0.71, 0.42)
 
 313 of 1,638 figures moved at ss, 311 at tt and 310 at ff, none by more than 1.41 ps, since the new sinks move the arrival of their leaves and the mean that the model's clock figures follow. The rebuilt check holds the committed views equal to those built, within its 1% or 0.5 ps.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clone of commit 746f739 with an empty build folder, an empty home folder and the locked limits beside it ran ``make signoff`` and then ``make eco-handoff eco-handoff-check eco-handoff-check-fault``, as a new user would. Both ended with exit 0 after 2 hours 6 minutes beside other runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS pxe: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS pxe-eco: 32 passed; not applicable: levels, faults
+   traces equal: 78105 transmit words, 120 capture entries     (release 1.1)
+   traces equal: 78214 transmit words, 120 capture entries     (release 1.2)
+   abstract check passed
+   views check passed
+   view fault case: caught
+
+The routed DEF of release 1.1, the synthesized netlist of the patched RTL, the routed DEF of the change and the committed views of both releases came out byte for byte as in the working build, and the GDS of the change has the same 394 cells and geometry (KLayout's layout comparison). Of the 92 figures of the 1.1 run and the 97 of the 1.2 run only the RTL simulation time differs. Every own script gave the README's figures, and every fault case was caught. The hand-off files of release 1.2 equal the working build's but for the lines that name the commit. The typical clock report of the change was not yet part of ``make eco-signoff-scripts`` at that commit and was run alone.
+
+CI
+--
+
+``.ci/run`` in a clean clone with an empty home folder and the locked limits beside it: 9 passed, 0 failed in 13 minutes at commit a921de7, and again at 5e29855 (808 s), each beside other runs.
