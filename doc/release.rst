@@ -74,6 +74,7 @@ Open in release 1.2
 - The three new flops are not scan flops: a test program must mask ``tx_data[10]`` and ``response_data[2]`` in capture, and about 80 stuck-at faults are not tested by scan (integration notes, section Metal-only changes).
 - Control mutant 95 survives, since the rule's register loads the same staged value twice and no test at the ports tells it from the design (run record "Metal-only change").
 - The testbench sweeps the write races with ACK replies, and checks scripted and data packet headers in directed cases only.
+- The interface does not state how the value that a read of ``TIMESTAMP_LOW`` returns relates to the timestamp of an event in the cycle of the read (the testbench finds them one apart), nor that a ring READ and WRITE in the same frame position are performed in the same core cycle. The testbench relies on both, as the RTL behaves. A write of ``TX_SEQUENCE`` takes effect one edge later than one of ``CONTROL`` from the same access, which the phrase "the write's cycle" leaves open.
 - The items listed open for release 1.1 below stay open.
 
 Release 1.1
