@@ -82,4 +82,4 @@ The routed DEF of release 1.1, the synthesized netlist of the patched RTL, the r
 CI
 --
 
-``.ci/run`` in a clean clone with an empty home folder and the locked limits beside it: 9 passed, 0 failed in 13 minutes at commit a921de7, and again at 5e29855 (808 s), each beside other runs.
+``.ci/run`` in a clean clone with an empty home folder and the locked limits beside it: 9 passed, 0 failed in 13 minutes at commit a921de7, and again at 5e29855 (808 s) and a889f9e (733 s), each beside other runs.
