@@ -20,7 +20,7 @@ include tools/netsim.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
-.PHONY: eco-bench eco-mutants eco-coverage eco-signoff eco-signoff-run
+.PHONY: eco-bench eco-bench-10ns eco-mutants eco-coverage eco-signoff eco-signoff-run
 
 all: gds views picture clock-report clock-report-typical eco-gds eco-views eco-picture
 
@@ -38,6 +38,18 @@ coverage:
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench
 
+# the same bench with the core clock at 10 ns, the period of the next grade
+ECO_10NS_CONFIG := signoff/pxe_eco_10ns.toml
+
+$(ECO_DIR)/design_10ns.json: $(ECO_DIR)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=10.0, target_ns=10.0) for c in d["clocks"] if c["port"] == "clk"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@.part
+	mv $@.part $@
+
+eco-bench-10ns: eco-sources $(ECO_DIR)/design_10ns.json
+	signoff run $(ECO_10NS_CONFIG) --only lock,design,bench --out build/signoff/eco-bench-10ns
+
 eco-mutants: eco-sources
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco-mutants
 
@@ -49,7 +61,7 @@ early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage eco-bench place-report place-eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS := bench mutants coverage eco-bench eco-bench-10ns place-report place-eqcheck early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
