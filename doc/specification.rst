@@ -386,7 +386,7 @@ The SRAM macros have a typical view only. Their delays and setup times are there
      - 1.155
      - 0.544 (0.637 x 0.855)
 
-The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's setup times are scaled by the late factor with ``set_timing_derate -cell_check``, the direction that makes a setup check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, so scaling them with the corner's factor would make the hold checks easier, and they keep their typical figures. Every figure that rests on these factors is an estimate.
+The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's setup times are scaled by the late factor with ``set_timing_derate -cell_check``, the direction that makes a setup check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, and they keep their typical figures. The early factor would shorten them and so make the hold checks harder, which leaves the hold checks at the macro pins optimistic by at most 26 ps at ff (0.056 ns times 1 - 0.544). The constraints' comment on this line gives the reason incompletely and is kept, since the constraints of release 1.2 are frozen. Every figure that rests on these factors is an estimate.
 
 Resets
 ------

@@ -4,7 +4,7 @@
 # u_tx.crc_word_formed     spare_i34_dff_0    word 2 of a header in the formed stage
 # u_tx.crc_word_scrambled  spare_i32_dff_0    the same word in the scrambled stage
 #
-# the sequence has no nor2, and2 or plain or2, so the and of the error with the scrambled
+# the spare islands hold no nor2, and2 or plain or2, so the and of the error with the scrambled
 # stage is a nand2 and an inverter, the hold of the state is an xor2 with that and, and the
 # or into the response register is an aoi21 and an inverter
 
@@ -143,8 +143,8 @@ foreach name $new_nets {
   odb::dbNet_create $block $name
 }
 
-# a used spare leaves its island's tie net and the dont_touch set, so that the rewiring can be
-# made; every spare input must have been on the tie net
+# a used spare and its island's tie net leave the dont_touch set while the spare is rewired, and
+# both are held again below. An input that was on a net must have been on the tie net
 foreach {inst_name pin net_name} $connections {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || ![string match spare_i* $inst_name]} {

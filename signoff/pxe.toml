@@ -20,8 +20,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { typical = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
-# the locked budgets of the scan ports hold in shift; in func the ports still have a
-# register at the pin, and the constraints give them half the core period
+# the locked budgets of the scan ports hold in shift. In func the ports still meet a register
+# at the pin, and the constraints give each port half of its chain's period (6.25 ns on clk for
+# chains 0 to 6, 20 ns on ring_clk for chain 7)
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -48,7 +49,7 @@ built = "build/views/pxe_*.sdc"
 
 [[timing.macro_pin]]
 name = ["u_*_ram.u_macro_*/addr0*", "u_*_ram.u_macro_*/wmask0*", "u_*_ram.u_macro_*/addr1*"]
-reason = "The SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches. The view was characterised at that slew only, and the constraints hold the pins to their own limit."
+reason = "The kit's SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches, and its tables end at that slew. The run-time copy of the view drops the limit, and the constraints hold the pins to the design's limit of 0.75 ns."
 
 [[crossing]]
 scheme = "reset"

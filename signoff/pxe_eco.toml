@@ -22,8 +22,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { typical = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
-# the locked budgets of the scan ports hold in shift; in func the ports still have a
-# register at the pin, and the constraints give them half the core period
+# the locked budgets of the scan ports hold in shift. In func the ports still meet a register
+# at the pin, and the constraints give each port half of its chain's period (6.25 ns on clk for
+# chains 0 to 6, 20 ns on ring_clk for chain 7)
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -34,7 +35,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 6.25]
 
-# the small hand-off views are committed, and must equal what make views builds from the layout
+# the hand-off views of release 1.2 are committed under views/, and must equal what make eco-views
+# builds from the changed layout
 [[rebuilt]]
 committed = "views/pxe.lef"
 built = "build/eco/views/pxe.lef"
@@ -49,7 +51,7 @@ built = "build/eco/views/pxe_*.sdc"
 
 [[timing.macro_pin]]
 name = ["u_*_ram.u_macro_*/addr0*", "u_*_ram.u_macro_*/wmask0*", "u_*_ram.u_macro_*/addr1*"]
-reason = "The SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches. The view was characterised at that slew only, and the constraints hold the pins to their own limit."
+reason = "The kit's SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches, and its tables end at that slew. The run-time copy of the view drops the limit, and the constraints hold the pins to the design's limit of 0.75 ns."
 
 [[crossing]]
 scheme = "reset"
@@ -96,7 +98,7 @@ start = "build/flow/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["met5", "via4"]
 except = ["spare_i25_dff_0", "spare_i32_dff_0", "spare_i34_dff_0"]
-reason = "The three spare flops that hold the CRC-16 error state join clock leaves of the existing tree as new sinks (leaves clknet_leaf_21_clk, clknet_leaf_715_clk and clknet_leaf_461_clk); no clock cell or wire of the tree is added, moved or resized."
+reason = "The three spare flops that hold the CRC-16 error state join leaves of the existing clock tree as new sinks: spare_i25_dff_0 on clknet_leaf_686_clk, spare_i32_dff_0 on clknet_leaf_715_clk and spare_i34_dff_0 on clknet_leaf_461_clk. No clock cell is added, moved or resized. The three leaf nets are rerouted to reach the new sinks (17.4 to 154.8 um, 39.7 to 43.5 um and 25.2 to 40.2 um), and every other net of the tree keeps its wires."
 
 [[goal]]
 figure = "cells_added"
