@@ -135,7 +135,7 @@
      else
 --- a/tb/pxe_tb.sv
 +++ b/tb/pxe_tb.sv
-@@ -247,6 +247,11 @@
+@@ -250,6 +250,11 @@
    logic        scramble_changing = 1'b0;
    longint      pacing_stable_from = 64'h7FFF_FFFF_FFFF_FFFF;
  
@@ -147,7 +147,7 @@
    // packets in the order they left, with the header each reply answers
    typedef struct packed {
      longint     start;
-@@ -255,6 +260,8 @@
+@@ -258,6 +263,8 @@
      logic [2:0] number;
      longint     framing_edge;
      longint     header_edge;
@@ -156,7 +156,7 @@
    } sent_t;
  
    sent_t       sent_log [$];
-@@ -286,10 +293,12 @@
+@@ -289,10 +296,12 @@
    function automatic void check_packet_fields();
      logic [15:0] lcw;
      logic [15:0] crc;
@@ -169,7 +169,7 @@
      if (tx_word_count == 1) begin
        lcw = tx_words[0].data[47:32];
        if (tx_words[0].data[63:48] != lcw)
-@@ -303,9 +312,18 @@
+@@ -306,9 +315,18 @@
      dw2 = tx_words[1].data[63:32];
      crc = tx_words[2].data[15:0];
      lcw = tx_words[2].data[31:16];
@@ -190,7 +190,7 @@
      if (crc5_field(lcw[10:0]) != lcw[15:11])
        fail($sformatf("transmitted link control word %04h with a wrong CRC-5", lcw));
      if (sequence_open && lcw[2:0] == sequence_written && lcw[2:0] != reference.tx_sequence) begin
-@@ -417,9 +435,12 @@
+@@ -420,9 +438,12 @@
      logic matched = 1'b0;
      logic is_header = (tx_word_count > 1);
      check_packet_fields();
@@ -203,7 +203,7 @@
      while (!matched) begin
        if (reference.replies.size() > 0 && reference.replies[0].header_edge + 11 <= tx_start) begin
          reply = reference.replies[0];
-@@ -454,6 +475,7 @@
+@@ -457,6 +478,7 @@
        break;
      end
      sent_log.push_back(record);
@@ -211,7 +211,7 @@
      reference.reply_in_progress = 1'b0;
      if (is_header)
        reference.tx_sequence++;
-@@ -544,6 +566,8 @@
+@@ -547,6 +569,8 @@
  
      tx_words[tx_word_count++] = word;
      if (tx_word_count == 3) begin
@@ -220,7 +220,7 @@
        if (word.k == 8'hF0 && word.data[63:32] == {EPF, SDP, SDP, SDP})
          return;
        if (word.k == 8'h00 && word.data[63:32] == 32'h0) begin
-@@ -654,6 +678,15 @@
+@@ -657,6 +681,15 @@
      task write_register(input logic [15:0] address, input logic [31:0] data);
        int status;
        reference.write_started = cycle;
@@ -236,7 +236,7 @@
        // the model starts the sequencer once the write is accepted, so that it expects the first packet in time
        if (address == SEQ_CONTROL && data[1:0] == 2'b01) begin
          ring.write(address, data, 1'b0, status);
-@@ -690,6 +723,7 @@
+@@ -693,6 +726,7 @@
  
      task read_register(input logic [15:0] address, output logic [31:0] data);
        int status;
@@ -244,7 +244,7 @@
        ring.read(address, data, status);
        if (status != STATUS_DONE)
          fail($sformatf("read of %04h ended %s", address, status_name(status)));
-@@ -742,7 +776,7 @@
+@@ -745,7 +779,7 @@
        partner.header(key[31:0], {16'h0000, key[47:32]}, dw2, 8'h00, sequence_number, bad_crc);
      endfunction
  
@@ -253,7 +253,7 @@
        scramble_changing = (value[1] != reference.control[1]);
        write_register(CONTROL, value);
        partner.scramble_on = value[1];
-@@ -948,6 +982,9 @@
+@@ -966,6 +1000,9 @@
      // workload
      task test_workload();
        int iterations = 0;
@@ -263,7 +263,7 @@
        set_control(2'b11);
        load_templates(1'b1);
        set_rule(0, 48'h0000_0000_0008, 48'h0000_0000_001F, 1'b1, REPLY_LGOOD);
-@@ -975,9 +1012,19 @@
+@@ -993,9 +1030,19 @@
              tick();
          end
  
@@ -285,7 +285,7 @@
        join
  
        settle();
-@@ -985,6 +1032,10 @@
+@@ -1003,6 +1050,10 @@
        for (int i = 0; i < reference.capture_entries && i < 512; i++)
          check_capture_entry(i);
        check_counters();
@@ -296,7 +296,7 @@
        $display("FIGURE payload_cycles %0d", max_payload_cycles);
        if (max_payload_cycles != 128)
          fail($sformatf("a 1,024-byte payload took %0d cycles at 32 in 32", max_payload_cycles));
-@@ -2658,6 +2709,353 @@
+@@ -2716,6 +2767,353 @@
        check_counters();
      endtask
  
@@ -650,7 +650,7 @@
    endclass
  
    bench_actions actions;
-@@ -2679,6 +3077,7 @@
+@@ -2737,6 +3135,7 @@
        "ring": actions.test_ring();
        "core_reset": actions.test_core_reset();
        "ring_reset": actions.test_ring_reset();
