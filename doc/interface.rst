@@ -3,7 +3,7 @@ Foreshore-PXE interface
 
 Foreshore-PXE is the USB 3 protocol exerciser engine of the test instrument. It sits between a receive PHY and a transmit PHY at the link layer, answers received headers that match its rules, sends scripted packets and records what it receives. This document gives what is seen at the ports and registers. It is complete enough to verify the block from, and the reference model follows it.
 
-All core ports are synchronous to ``clk`` (80 MHz). The ring ports are synchronous to ``ring_clk`` (25 MHz), which is asynchronous to ``clk``.
+All core ports are synchronous to ``clk`` (80 MHz). The ring ports are synchronous to ``ring_clk`` (25 MHz), which is asynchronous to ``clk``. Rising edges and cycles of ``clk`` are numbered alike, so that edge t ends cycle t. An input present in cycle t is sampled at edge t, and a register loaded at edge t holds its new value from cycle t + 1.
 
 Ports
 -----
@@ -173,7 +173,7 @@ Data symbols are scrambled with the USB 3 Gen 1 scrambler, a 16-bit LFSR with th
 - SKP is passed unscrambled and does not advance the LFSR.
 - Any other symbol advances the LFSR eight times. For bit i of the symbol, from bit 0 to bit 7, a data symbol's bit is XORed with LFSR bit 15, then the LFSR shifts left by one, and if the bit shifted out was 1 the LFSR is XORed with 0x0039. A special symbol is passed unchanged but advances the LFSR in the same way.
 
-The receive descrambler and the transmit scrambler each have their own LFSR, set to 0xFFFF by the core reset. Both advance only on valid words. Bit 1 of ``CONTROL`` turns scrambling off in both directions, in which case the LFSRs still advance.
+The receive descrambler and the transmit scrambler each have their own LFSR, set to 0xFFFF by the core reset. Both advance only on valid words. Bit 1 of ``CONTROL`` turns scrambling off in both directions, in which case the LFSRs still advance. A write of ``CONTROL`` performed in cycle A (section Register access) changes scrambling from the receive word sampled at edge A and from the transmit word on the bus in cycle A + 3.
 
 CRCs
 ^^^^
@@ -268,7 +268,7 @@ The matcher holds ``RULES`` rules (20 in this build). Rule i has a 48-bit value,
 
 ACK and ERDY differ only in the template that software writes. The transmit header sequence number goes into the reply's link control word, as for every header packet the block sends.
 
-Rules are written through staging registers, because a rule is wider than one ring word. A write of ``RULE_COMMIT`` copies the staged value, mask, enable, kind and template address into rule ``RULE_COMMIT[4:0]`` (an index of ``RULES`` or more is ignored). A header whose match is decided in the cycle of the commit uses the old rule whole, and the next header uses the new rule whole. A header is never answered by one version's value and mask with the other version's kind or template.
+Rules are written through staging registers, because a rule is wider than one ring word. A write of ``RULE_COMMIT`` copies the staged value, mask, enable, kind and template address into rule ``RULE_COMMIT[4:0]`` (an index of ``RULES`` or more is ignored). A header uses the old rule or the new rule depending on the cycle in which its match is decided (section Register access). A header is never answered by one version's value and mask with the other version's kind or template.
 
 Reply latency
 ^^^^^^^^^^^^^
@@ -324,7 +324,7 @@ The block fills in the link control word's sequence number, its CRC-5, the heade
 Sequence numbers
 ^^^^^^^^^^^^^^^^
 
-Every header packet the block sends, reply or scripted, takes the next transmit sequence number, in the order the packets go onto the bus. The number is 0 after the core reset. A write of ``TX_SEQUENCE`` sets the number for the next header packet whose link control word has not yet been formed. The block does not retry or track the partner's LGOODs. It captures them like other link commands.
+Every header packet the block sends, reply or scripted, takes the next transmit sequence number, in the order the packets go onto the bus. The number is 0 after the core reset. A header packet is formed in cycle F, when its link control word takes the sequence number, and its word 2, which carries that word, is on the transmit bus in cycle F + 3. A write of ``TX_SEQUENCE`` sets the number of the first header formed from the cycle given under Register access. A read of ``TX_SEQUENCE`` returns the number that a header formed in the read's cycle takes. The block does not retry or track the partner's LGOODs. It captures them like other link commands.
 
 CRC-16 error
 ^^^^^^^^^^^^
@@ -333,7 +333,7 @@ Bit 2 of ``CONTROL`` arms a one-shot CRC-16 error, so that a partner's recovery 
 
 The bit clears itself in the cycle in which the corrupted CRC-16 word is on the transmit bus, and reads return 1 until then. Exactly one header is corrupted for each arming. With the bit never set, the transmit bus is the same word for word as without the function.
 
-A header's word 2 is formed in cycle F, when its link control word takes its sequence number, and is on the transmit bus in cycle F + 3. The error state is sampled in cycle F + 2: a header is corrupted when the bit is 1 in that cycle. A write of ``CONTROL`` in cycle W sets the bit from cycle W + 1, so a write of 1 corrupts the first header whose word 2 is on the bus in cycle W + 2 or later, which may be a header already partly on the bus.
+The error state of a header formed in cycle F (section Sequence numbers) is sampled in cycle F + 2: the header is corrupted when the bit is 1 in that cycle. Because a write of ``CONTROL`` performed in cycle A acts from cycle A + 1, a write of 1 corrupts the first header whose word 2 is on the bus in cycle A + 2 or later, which may be a header already partly on the bus.
 
 Every write of ``CONTROL`` writes bit 2. Software that writes back a value read earlier, with bit 2 at 1, arms the error again if a header has cleared it in between, so such writes must carry bit 2 at 0 unless another error is wanted.
 
@@ -389,7 +389,7 @@ Bit 59 of any descriptor (MARK) raises the sequencer mark event when the descrip
 Capture
 -------
 
-The capture unit writes 128-bit entries into the capture memory (512 entries), one entry a cycle at most. It keeps a 48-bit timestamp, which counts core cycles from 0 after the core reset. An event's timestamp is the counter's value at the edge that sampled the event's last symbol into the receive input register.
+The capture unit writes 128-bit entries into the capture memory (512 entries), one entry a cycle at most. It keeps a 48-bit timestamp, which counts core cycles from 0 after the core reset. An event's timestamp is the value that the counter takes at the edge that samples the event's last symbol into the receive input register. A read of ``TIMESTAMP_LOW`` performed in cycle A (section Register access) returns the value that the counter took at edge A - 1. It is therefore one less than the timestamp of an event sampled at edge A, at the end of the read's cycle.
 
 .. list-table:: Capture entry
    :header-rows: 1
@@ -706,6 +706,25 @@ Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and un
      -
      - [10:2] entry, [1:0] 32-bit word of the entry, word 0 = bits [31:0]
 
+Register access
+^^^^^^^^^^^^^^^
+
+The core performs each ring access below address 0x1000 in one cycle of ``clk``, called the access's cycle A. A read returns the register's value in cycle A, without a change made at edge A. The node raises its request in the same ring cycle after a READ frame as after a WRITE frame, and the core takes the same steps for both. Two frames that reach the node in the same phase of ``ring_clk`` to ``clk`` are therefore performed the same number of core cycles after they start, whatever their commands and addresses.
+
+.. list-table:: Cycles in which a write acts
+   :header-rows: 1
+
+   * - Register
+     - A write performed in cycle A acts
+   * - ``CONTROL``
+     - from cycle A + 1
+   * - ``TX_SEQUENCE``
+     - on headers formed in cycle A + 2 or later. A header formed in cycle A + 1 or earlier takes the number it would have taken without the write
+   * - ``RULE_COMMIT``
+     - on headers whose match is decided in cycle A + 2 or later. A header decided in cycle A + 1 or earlier uses the old rule whole
+
+Note that a write of ``TX_SEQUENCE`` or ``RULE_COMMIT`` acts one edge later than a write of ``CONTROL`` from a frame in the same position.
+
 Memory access
 ^^^^^^^^^^^^^
 
@@ -732,9 +751,13 @@ Where requests meet
    * - Two ring accesses
      - the second is answered BUSY while the first is open
    * - A rule commit and a header being matched
-     - the header uses one version of the rule whole, old in the commit's cycle, new after it
+     - the header uses one version of the rule whole, as given under Register access
    * - A write of ``TX_SEQUENCE`` and a header being formed
-     - the header whose link control word is formed in the write's cycle takes the old number, the next takes the written one
+     - as given under Register access
+   * - A register read and a change of that register
+     - as given under Register access
+   * - A write of ``CONTROL`` that changes scrambling, and words on either bus
+     - as given under Scrambling
    * - A write of ``SEQ_CONTROL`` stop and a SEND
      - a SEND scheduled before the stop is sent whole, and a SEND not yet scheduled is dropped
    * - Two counter events in one cycle, or an event and a clearing write
