@@ -766,6 +766,8 @@ Where requests meet
      - a write in cycle F or F + 1 acts on that header: with bit 2 at 1 it is corrupted, with bit 2 at 0 it is not. A write in cycle F + 2 or later acts on the next header. Where the bit was already 1 in cycle F + 2, that header is corrupted, and a write in cycle F + 2 decides the bit after it: 1 keeps it armed for the next header, 0 leaves it clear
    * - A write of ``CONTROL`` with bit 2 at 1 while a header is on the bus
      - with the bit clear before the write, that header is corrupted if its word 2 goes onto the bus two or more cycles after the write, and the next header otherwise. With the bit already armed, that header is corrupted either way
+   * - A read of ``CONTROL`` and the word 2 of a header that the error corrupts
+     - a read in cycle F + 2 or earlier returns bit 2 at 1, and a read in cycle F + 3 or later returns 0 until the bit is written with 1 again. Replies, scripted header packets and data packet headers behave alike
    * - A core reset with the CRC-16 error armed
      - the reset clears the bit, and no header after it is corrupted until the bit is written with 1 again. A header cut off by the reset is never completed on the bus
    * - A reply and a scripted packet, or two header packets back to back, with the error armed
