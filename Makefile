@@ -79,15 +79,18 @@ $(PNR_RESULTS)/final.v $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.odb ;
 
 signoff: signoff-run signoff-scripts eco-signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
+SIGNOFF_FLAGS ?=
+
 # release 1.2: the metal-only change on the 1.1 layout, signed off in its own configuration
 eco-signoff: eco-signoff-run eco-signoff-scripts
 
 eco-signoff-run: eco-sources eco-synth eco-gds eco-views
-	signoff run $(ECO_CONFIG) --out build/signoff/pxe-eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/pxe-eco
 
 # the views go first, since sign-off holds the committed ones equal to them
 signoff-run: synth gds views
-	signoff run $(CONFIG) --out build/signoff/pxe
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/pxe
 
 signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
