@@ -163,7 +163,7 @@
      else
 --- a/tb/pxe_tb.sv
 +++ b/tb/pxe_tb.sv
-@@ -261,6 +261,11 @@
+@@ -263,6 +263,11 @@
    logic        scramble_changing = 1'b0;
    longint      pacing_stable_from = 64'h7FFF_FFFF_FFFF_FFFF;
  
@@ -175,7 +175,7 @@
    // packets in the order they left, with the header each reply answers
    typedef struct packed {
      longint     start;
-@@ -269,6 +274,8 @@
+@@ -271,6 +276,8 @@
      logic [2:0] number;
      longint     framing_edge;
      longint     header_edge;
@@ -184,7 +184,7 @@
    } sent_t;
  
    sent_t       sent_log [$];
-@@ -300,10 +307,12 @@
+@@ -302,10 +309,12 @@
    function automatic void check_packet_fields();
      logic [15:0] lcw;
      logic [15:0] crc;
@@ -197,7 +197,7 @@
      if (tx_word_count == 1) begin
        lcw = tx_words[0].data[47:32];
        if (tx_words[0].data[63:48] != lcw)
-@@ -317,9 +326,18 @@
+@@ -319,9 +328,18 @@
      dw2 = tx_words[1].data[63:32];
      crc = tx_words[2].data[15:0];
      lcw = tx_words[2].data[31:16];
@@ -218,7 +218,7 @@
      if (crc5_field(lcw[10:0]) != lcw[15:11])
        fail($sformatf("transmitted link control word %04h with a wrong CRC-5", lcw));
      if (sequence_open && lcw[2:0] == sequence_written && lcw[2:0] != reference.tx_sequence) begin
-@@ -431,9 +449,12 @@
+@@ -433,9 +451,12 @@
      logic matched = 1'b0;
      logic is_header = (tx_word_count > 1);
      check_packet_fields();
@@ -231,7 +231,7 @@
      while (!matched) begin
        if (reference.replies.size() > 0 && reference.replies[0].header_edge + 11 <= tx_start) begin
          reply = reference.replies[0];
-@@ -468,6 +489,7 @@
+@@ -470,6 +491,7 @@
        break;
      end
      sent_log.push_back(record);
@@ -239,7 +239,7 @@
      reference.reply_in_progress = 1'b0;
      if (is_header)
        reference.tx_sequence++;
-@@ -558,6 +580,8 @@
+@@ -560,6 +582,8 @@
  
      tx_words[tx_word_count++] = word;
      if (tx_word_count == 3) begin
@@ -248,7 +248,7 @@
        if (word.k == 8'hF0 && word.data[63:32] == {EPF, SDP, SDP, SDP})
          return;
        if (word.k == 8'h00 && word.data[63:32] == 32'h0) begin
-@@ -676,6 +700,15 @@
+@@ -678,6 +702,15 @@
      task write_register(input logic [15:0] address, input logic [31:0] data);
        int status;
        reference.write_started = cycle;
@@ -264,7 +264,7 @@
        // the model starts the sequencer once the write is accepted, so that it expects the first packet in time
        if (address == SEQ_CONTROL && data[1:0] == 2'b01) begin
          ring.write(address, data, 1'b0, status);
-@@ -712,6 +745,7 @@
+@@ -714,6 +747,7 @@
  
      task read_register(input logic [15:0] address, output logic [31:0] data);
        int status;
@@ -272,7 +272,7 @@
        ring.read(address, data, status);
        if (status != STATUS_DONE)
          fail($sformatf("read of %04h ended %s", address, status_name(status)));
-@@ -764,7 +798,7 @@
+@@ -766,7 +800,7 @@
        partner.header(key[31:0], {16'h0000, key[47:32]}, dw2, 8'h00, sequence_number, bad_crc);
      endfunction
  
@@ -281,7 +281,7 @@
        scramble_changing = (value[1] != reference.control[1]);
        write_register(CONTROL, value);
        partner.scramble_on = value[1];
-@@ -985,6 +1019,16 @@
+@@ -987,6 +1021,16 @@
      // workload
      task test_workload();
        int iterations = 0;
@@ -298,7 +298,7 @@
        set_control(2'b11);
        load_templates(1'b1);
        set_rule(0, 48'h0000_0000_0008, 48'h0000_0000_001F, 1'b1, REPLY_LGOOD);
-@@ -1012,9 +1056,34 @@
+@@ -1014,9 +1058,34 @@
              tick();
          end
  
@@ -335,7 +335,7 @@
        join
  
        settle();
-@@ -1022,6 +1091,12 @@
+@@ -1024,6 +1093,12 @@
        for (int i = 0; i < reference.capture_entries && i < 512; i++)
          check_capture_entry(i);
        check_counters();
@@ -348,7 +348,7 @@
        $display("FIGURE payload_cycles %0d", max_payload_cycles);
        if (max_payload_cycles != 128)
          fail($sformatf("a 1,024-byte payload took %0d cycles at 32 in 32", max_payload_cycles));
-@@ -2942,6 +3017,468 @@
+@@ -2944,6 +3019,468 @@
        check_counters();
      endtask
  
@@ -817,7 +817,7 @@
    endclass
  
    bench_actions actions;
-@@ -2963,6 +3500,7 @@
+@@ -2965,6 +3502,7 @@
        "ring": actions.test_ring();
        "core_reset": actions.test_core_reset();
        "ring_reset": actions.test_ring_reset();
