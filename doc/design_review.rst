@@ -590,3 +590,36 @@ The plan of release 1.2's metal-only change was reviewed by reading only, by a r
      - The equivalence checks pair registers by function and need no map.
      - sign-off equiv and rtl, and the project's equivalence run on the changed netlist with its fault case
      - passes (run record "Metal-only change")
+
+Findings of the release 1.2 review
+----------------------------------
+
+Release 1.2 was read as landed, and its bench was run by the sign-off command's design and bench checks with the core clock at 10 ns and the ring at 40 ns, on the released sources and on the patched copies, ahead of a faster grade whose bench is to be locked first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - The frozen table's exception reason in the ECO configuration names ``clknet_leaf_21_clk`` and says that no clock wire changes, while the patch joins the error flop to ``clknet_leaf_686_clk`` and the three leaf nets were rerouted (155, 44 and 40 um). A reason that does not describe the layout misleads the next metal change.
+     - minor
+     - The reason names the three leaves, their flops and their wire lengths before and after. Every other exception, reason and comment in both configurations and in the constraints was read against the scripts and the layouts, and the stale ones corrected.
+     - reading; sign-off frozen
+     - fixed; the list of what was read and corrected is in the run record "Bench across clock ratios"
+   * - S2
+     - At a 10 ns core clock, runs replies and replies with seed 3 ended "BENCH FAIL no packet started (cycle 71552)" in the phase "a reply behind a scripted packet leaves after it", on both the released and the patched sources. The bench began to wait for the script's first packet only after the ring had fetched the start write's outcome, and at 10 ns the 68-word packet was already over.
+     - serious
+     - A bench fault, fixed in the bench: a forked process watches for the packet from before the write. Every other place where the bench tied itself to 12.5 ns or to the 3.2 ratio was found and made to follow the periods. The design is not at fault.
+     - sign-off bench at 10 and 12.5 ns in CI (configurations pxe, pxe-eco and pxe-eco-10ns)
+     - fixed: every run passes at both periods (run record "Bench across clock ratios")
+   * - S3
+     - The ring clock's phase wandered between 0.4 and 2.1 ns after the core edge. At 10 ns the ratio is exactly 4, so the ring edges stayed in that 1.7 ns of the 10 ns cycle and most crossing phases were never seen.
+     - minor
+     - Each ring period moves by 0.25 ns and turns 0.15 ns before a core edge, so the crossings sweep the whole core cycle at any core period, and each run prints its crossings in tenths of the core period.
+     - every bench run, the reset runs among them, at 10 and 12.5 ns
+     - fixed: every run sees all ten phase bins at both periods (run record "Bench across clock ratios")

@@ -968,17 +968,17 @@ The self-checking testbench is written from this specification and the Foreshore
    * - workload
      - both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison
    * - replies
-     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header, ``PACING`` writes outside 16 to 32
+     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header with each outcome seen, ``PACING`` writes outside 16 to 32, and a ``TX_SEQUENCE`` write acting one edge after a ``CONTROL`` write performed in the same cycle
    * - rxerrors
      - CRC-5, CRC-16 and CRC-32 errors, truncated packets, sequence errors, SKP between and inside packets
    * - sequencer
      - each descriptor kind, a script write during a WAIT with no end followed by a stop, a descriptor rewritten while the sequencer runs over it
    * - capture
-     - entries, stop and wrap modes, triggers, readback of the oldest entry while capture wraps
+     - entries, stop and wrap modes, triggers, readback of the oldest entry while capture wraps, a ``TIMESTAMP_LOW`` read against link commands sampled at the edges that start and end its cycle
    * - ring
-     - frames and status codes, template writes and readback during back-to-back sends at 32 in 32, with the longest service time reported
+     - frames and status codes, template writes and readback during back-to-back sends at 32 in 32, with the longest service time reported, a READ and a WRITE whose requests meet the core at the same phase performed in the same cycle, and receive scrambling switched by a ``CONTROL`` write from the word sampled at the write's edge
    * - core_reset
-     - core reset in mid-traffic and at each of the four handshake phases, a core reset shorter than one ``ring_clk`` period, an access in the first cycle after release
+     - core reset in mid-traffic, and every 0.9 core cycles through the handshake of a write that starts the sequencer with both outcomes seen, a core reset shorter than one ``ring_clk`` period, an access in the first cycle after release
    * - ring_reset
      - ring reset in mid-traffic and at each handshake phase with a write and with a read open, an access in the first ring cycle after release
    * - framing
@@ -987,6 +987,8 @@ The self-checking testbench is written from this specification and the Foreshore
      - the same run at other lane alignments and receive gaps
    * - replies with seed 3
      - the replies run, then 360 headers at N = 32, 25 and 16 with receive gaps inside them placed by the seed, some cut short by a new framing and some with a bad CRC, while a script keeps sending header, data and link packets, so that the hold, the reply queue and reply latency meet receive gaps
+
+The testbench takes the core period from the sign-off command (``+period_ns``) and runs at 10 ns as well as at 12.5 ns. The ring clock keeps its 40 ns period within 0.25 ns, and each rising edge moves by that much against the core edges and turns back 0.15 ns before it would meet a core rising edge. Over a run the crossings therefore meet every phase of the core cycle at either period, and no edge of one clock falls in the time step of the other's, so that simulations without delays resolve each crossing alike. Each run prints the number of crossings in each tenth of the core period: a crossing is a frame that the node answers, counted at the ring edge that takes its first symbol, or the first ring edge after a release of either reset. A case that must meet the core edges alike from one access to the next holds the ring period at exactly 40 ns from the edge before its frame until the access closes, and starts the frame where its request reaches the core at a chosen fraction of the core cycle (0.3, or 0.7 for a second position).
 
 The testbench prints two figures, which the locked limits hold:
 
