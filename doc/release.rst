@@ -68,13 +68,17 @@ Sign-off of release 1.2
    * - Spares left
      - 413 of 428
 
+Bench and reasons after release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the release the testbench changed, in tb/ and in eco/tb.patch alike, and the design did not (run record "Bench across clock ratios", commits 5e3b71a to ed22ce3). It runs with the core clock at 10 ns as well as 12.5 ns, and a configuration of its own, signoff/pxe_eco_10ns.toml, runs the patched bench at 10 ns in CI. The failure at 10 ns of review case S2 was the bench's. The ring clock's phase now sweeps the whole core cycle, and each run counts its crossings in tenths of the core period. The race sweep of the CRC-16 error covers scripted and data packet headers, the workload reads bit 2 back at known cycles, and the interface states the access cycle of a register read or write, which the bench checks. The frozen table's exception reason now names the leaves that the change uses and the wires it reroutes (review case S1), and other stale reasons and comments were corrected. ``make signoff`` from a clean checkout of commit ed22ce3 ended SIGNOFF PASS for both configurations with the new bench, and runs/signoff.csv was renewed from it. The layout, the views and the figures of the release table above are unchanged.
+
 Open in release 1.2
 ^^^^^^^^^^^^^^^^^^^
 
 - The three new flops are not scan flops: a test program must mask ``tx_data[10]`` and ``response_data[2]`` in capture, and about 80 stuck-at faults are not tested by scan (integration notes, section Metal-only changes).
-- Control mutant 95 survives, since the rule's register loads the same staged value twice and no test at the ports tells it from the design (run record "Metal-only change").
-- The testbench sweeps the write races with ACK replies, and checks scripted and data packet headers in directed cases only.
-- The interface does not state how the value that a read of ``TIMESTAMP_LOW`` returns relates to the timestamp of an event in the cycle of the read (the testbench finds them one apart), nor that a ring READ and WRITE in the same frame position are performed in the same core cycle. The testbench relies on both, as the RTL behaves. A write of ``TX_SEQUENCE`` takes effect one edge later than one of ``CONTROL`` from the same access, which the phrase "the write's cycle" leaves open.
+- Control mutant 95 survives. No input sequence at the ports tells it from the design while ``scan_en`` is 0, as a proof of the register unit and the matcher shows (run record "Bench across clock ratios").
+- The patched bench's workload arms the error four times, just enough for its own guard, and at core periods other than 10 and 12.5 ns its readbacks can miss a value of bit 2 and fail that guard (run record "Bench across clock ratios").
 - The items listed open for release 1.1 below stay open.
 
 Release 1.1

@@ -168,3 +168,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`013-bench-across-clock-ratios`, clean rebuild with the new bench
+     - ed22ce3, layouts of 0dc98c0 and 52aa66a rebuilt
+     - ``make signoff`` with --record, SIGNOFF PASS for pxe (30 passed) and pxe-eco (31 passed)
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793

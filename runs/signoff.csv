@@ -10,7 +10,7 @@ pxe,exceptions,10
 pxe,hold_slack_ns,0.113304
 pxe,max_delays_ns,12.5
 pxe,period_ns,12.5
-pxe,power_mw,101.64
+pxe,power_mw,101.641
 pxe,setup_slack_ns,1.69539
 pxe,synth_cells,21552
 pxe,timed_endpoints,31024
@@ -26,7 +26,7 @@ pxe-eco,exceptions,10
 pxe-eco,hold_slack_ns,0.113443
 pxe-eco,max_delays_ns,12.5
 pxe-eco,period_ns,12.5
-pxe-eco,power_mw,101.661
+pxe-eco,power_mw,101.662
 pxe-eco,setup_slack_ns,1.69539
 pxe-eco,synth_cells,21571
 pxe-eco,timed_endpoints,31036
