@@ -292,7 +292,7 @@ The power figures moved by 1 uW, from the workload's new ring timing, and runs/s
 CI
 --
 
-``.ci/run`` in a clean clone of commit ed22ce3, with an empty home folder and the locked limits beside it, beside the clean ``make signoff`` run: 10 passed, 0 failed in 679 s (11.3 minutes), the new step ``eco-bench-10ns`` among them. The bench's simulation time over all runs, which the sign-off command reports, was 12.5 s for the released bench at 12.5 ns, 15.4 s for the patched bench at 12.5 ns and 18.9 s at 10 ns in that run, each under its 40 s.
+``.ci/run`` in a clean clone of commit ed22ce3, with an empty home folder and the locked limits beside it, beside the clean ``make signoff`` run: 10 passed, 0 failed in 679 s (11.3 minutes), the new step ``eco-bench-10ns`` among them, and again at commit 5181070, which changes documents only (590 s). The bench's simulation time over all runs, which the sign-off command reports, was 12.5 s for the released bench at 12.5 ns, 15.4 s for the patched bench at 12.5 ns and 18.9 s at 10 ns in that run, each under its 40 s.
 
 Weaknesses found and not closed
 -------------------------------
