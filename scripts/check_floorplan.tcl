@@ -1,8 +1,6 @@
 # targets of the floorplan and of scan
 set utilization_range {45.5 46.5}
-set target_utilization 46.0
 set aspect_range {1.58 1.62}
-set target_aspect 1.6
 set min_readback_channel 50.0
 set min_row_gap 59.5
 set min_edge_margin 14.0
@@ -13,13 +11,26 @@ set scan_chains 8
 set ring_chain 7
 set top_signal_layer met4
 
+# release 1.2's outline and macros, which release 2.0 keeps
+set released_core {10.12 10.88 2969.76 1857.76}
+set released_macros {
+  u_capture_lo_ram.u_macro_lo 33.58 1385.16 R0
+  u_capture_lo_ram.u_macro_hi 776.94 1385.16 R0
+  u_template_ram.u_macro_lo 1519.84 1385.16 R0
+  u_template_ram.u_macro_hi 2263.20 1385.16 R0
+  u_capture_hi_ram.u_macro_lo 33.58 67.26 MX
+  u_capture_hi_ram.u_macro_hi 776.94 67.26 MX
+  u_script_ram.u_macro_lo 1519.84 67.26 MX
+  u_script_ram.u_macro_hi 2263.20 67.26 MX
+}
+
 set failures 0
 set passes 0
 set open_items 0
 
-# misses listed in signoff/pending as floorplan-NAME stay open: printed, and not counted as failures
+# misses listed in tb/pending as floorplan-NAME stay open: printed, and not counted as failures
 set pending {}
-set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+set pending_file [file join [file dirname [file normalize [info script]]] .. tb pending]
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   foreach line [split [read $channel] "\n"] {
@@ -134,14 +145,16 @@ proc scan_loads {net} {
 }
 
 proc run_checks {} {
-  global utilization_range target_utilization aspect_range target_aspect min_readback_channel \
+  global utilization_range aspect_range min_readback_channel \
     min_row_gap min_edge_margin macro_grid_pitch macro_grid_offset max_region_density \
-    scan_chains ring_chain top_signal_layer
-  set settings [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+    scan_chains ring_chain top_signal_layer released_core released_macros
+  set flow_folder [file join [file dirname [file normalize [info script]]] .. flow]
+  set settings [file join $flow_folder settings.tcl]
   if {[info exists ::env(FLOW_SETTINGS)]} {
     set settings $::env(FLOW_SETTINGS)
   }
   namespace eval flow [list source $settings]
+  source [file join $flow_folder abstract.tcl]
 
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
@@ -166,8 +179,7 @@ proc run_checks {} {
   verdict [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_level}] settings_signal "signal layers $flow::signal_layers"
   regexp {^(\w+)-(\w+)$} $flow::clock_layers -> low high
   verdict [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_level}] settings_clock "clock layers $flow::clock_layers"
-  verdict [expr {abs($flow::utilization * 100.0 - $target_utilization) < 1e-6 && abs($flow::aspect_ratio - $target_aspect) < 1e-6}] \
-    settings_floorplan "utilization $flow::utilization, aspect ratio $flow::aspect_ratio"
+  verdict [expr {$flow::core_area eq $released_core}] settings_floorplan "core $flow::core_area, release 1.2's $released_core"
   verdict [expr {$flow::placement_density * 100.0 < $max_region_density}] settings_density "placement density $flow::placement_density"
 
   # utilization and outline
@@ -406,6 +418,61 @@ proc run_checks {} {
   verdict [expr {[llength $wrong] == 0}] pin_sides "$ports ports [join [lrange $wrong 0 9] {, }]"
   verdict [expr {[llength $layer_faults] == 0}] pin_layers "signal pins up to $top_signal_layer [join [lrange $layer_faults 0 9] {, }]"
 
+  # outline, pins and macros of release 1.2
+  set released [read_abstract $flow::released_abstract]
+  lassign [dict get $released size] width height
+  set outline [format "die %.3f x %.3f um, released %s x %s um" [microns [$die dx]] [microns [$die dy]] $width $height]
+  set core_now [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [microns $value]}]
+  set same_core [expr {[join $core_now] eq [join [lmap value $released_core {format %.2f $value}]]}]
+  verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs([microns [$die dx]] - $width) < 0.0005 && abs([microns [$die dy]] - $height) < 0.0005 && $same_core}] \
+    outline_released "$outline, core $core_now"
+  set released_pins [dict get $released pins]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $released_pins $name]} {
+      lappend moved "$name not released"
+      continue
+    }
+    lassign [dict get $released_pins $name] layer x0 y0 x1 y1
+    set wanted [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
+    set found {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$found ne [list [list $layer {*}$wanted]]} {
+      lappend moved "$name at $found"
+    }
+    dict unset released_pins $name
+  }
+  foreach name [dict keys $released_pins] {
+    lappend moved "$name missing"
+  }
+  verdict [expr {[llength $moved] == 0}] pins_released "every signal pin as in $flow::released_abstract [join [lrange $moved 0 9] {, }]"
+  set by_name [dict create]
+  foreach inst $macros {
+    dict set by_name [plain [$inst getName]] $inst
+  }
+  set misplaced {}
+  foreach {name x y orientation} $released_macros {
+    if {![dict exists $by_name $name]} {
+      lappend misplaced "$name missing"
+      continue
+    }
+    set inst [dict get $by_name $name]
+    lassign [$inst getLocation] origin_x origin_y
+    if {$origin_x != round($x * $::dbu) || $origin_y != round($y * $::dbu) || [$inst getOrient] ne $orientation} {
+      lappend misplaced [format "%s at %.2f %.2f %s" $name [microns $origin_x] [microns $origin_y] [$inst getOrient]]
+    }
+  }
+  verdict [expr {[llength $misplaced] == 0 && [llength $macros] == [llength $released_macros] / 4}] macros_released \
+    "[llength $macros] macros at release 1.2's locations and orientations [join $misplaced {, }]"
+
   # signal wires above the top signal layer
   set high_nets {}
   foreach net [$block getNets] {
@@ -593,7 +660,7 @@ if {[catch {run_checks} message]} {
   verdict 0 run "the check could not run: $message"
 }
 if {$open_items > 0} {
-  puts "$open_items open, listed in signoff/pending"
+  puts "$open_items open, listed in tb/pending"
 }
 puts "$passes passed, $failures failed"
 exit [expr {$failures > 0}]

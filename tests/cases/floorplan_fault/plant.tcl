@@ -1,4 +1,4 @@
-# deliberate faults for the floorplan check: a south macro turned to R0 and rx_data[0] on the east edge;
+# deliberate faults for the floorplan check: a south macro turned to R0 and rx_data[0] moved to the east edge;
 # run.sh also drops a macro from the floorplan DEF, which takes the starting utilization out of range
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -17,7 +17,7 @@ status=$?
 grep -E '^(PASS|FAIL)' "$folder/check.log"
 
 missing=0
-for name in macro_orientation pin_sides settings_signal utilization; do
+for name in macro_orientation macros_released pin_sides pins_released settings_signal utilization; do
   if ! grep -q "^FAIL $name " "$folder/check.log"; then
     echo "the check did not catch the planted fault in $name"
     missing=1
