@@ -53,9 +53,9 @@ set failures 0
 set passes 0
 set open_items 0
 
-# misses listed in signoff/pending as spares-NAME or decap-NAME stay open: printed, and not counted as failures
+# misses listed in tb/pending as spares-NAME or decap-NAME stay open: printed, and not counted as failures
 set pending {}
-set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+set pending_file [file join [file dirname [file normalize [info script]]] .. tb pending]
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   foreach line [split [read $channel] "\n"] {
@@ -1082,7 +1082,7 @@ if {$part ni {spares decap}} {
   verdict 0 run "the check could not run: $message"
 }
 if {$open_items > 0} {
-  puts "$open_items open, listed in signoff/pending"
+  puts "$open_items open, listed in tb/pending"
 }
 puts "$passes passed, $failures failed"
 exit [expr {$failures > 0}]

@@ -60,7 +60,7 @@ def table(nets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", default="signoff/pxe.toml")
+    parser.add_argument("--config", default="signoff/pxe100.toml")
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--layer", default="met5")
     parser.add_argument("--inset", type=float, default=0.5)
