@@ -6,11 +6,11 @@ Foreshore-PXE is the USB 3 protocol exerciser engine of the test instrument ASIC
 Design
 ------
 
-The block is one flat level with the top module ``pxe``. It contains about 36,000 sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros, and closes at 80 MHz at the slow corner. It is kept flat because a partition boundary would cut the reply path, and a block of this size places and routes in minutes.
+The block is one flat level with the top module ``pxe``. It contains about 36,000 sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. Release 2.0 closes it at 100 MHz (10 ns) at ss_100C_1v60, on the outline, pins and macro placement of release 1.2, and releases 1.0 to 1.2 closed it at 80 MHz. It is kept flat because a partition boundary would cut the reply path, and a block of this size places and routes in minutes.
 
 The RTL is SystemVerilog, one module per file under rtl/, with the prefix ``pxe_``. Memories, clock gates and synchronizers are reached only through wrappers. ``pxe_ram_512x64`` and ``pxe_clock_gate`` have one version for each kit, under rtl/sky130/ and rtl/ihp/, and ``pxe_sync`` and ``pxe_reset_sync`` are common to both. The IHP SG13G2 build is a synthesis of the same RTL with the IHP wrappers. It is kept as the reference for the reply timing and the traces, and it has no layout.
 
-``clk`` (80 MHz) runs the engine and the memories. ``ring_clk`` (25 MHz, asynchronous to ``clk``) runs only the ring node.
+``clk`` (100 MHz) runs the engine and the memories. ``ring_clk`` (25 MHz, asynchronous to ``clk``) runs only the ring node.
 
 Units
 -----
@@ -112,14 +112,14 @@ The reply path joins the two pipelines. Edge numbers count from the edge that sa
      - keystream, choice between reply, script and idle
    * - 11
      - transmit output
-     - none, the register drives the pin
+     - one XOR on bit 10 for the CRC-16 error (section CRC-16 error), and the register drives the pin
 
-The template read data get half a period, from the falling edge in cycle 7 to edge 8. They go straight into flops placed beside the macro pins, with no logic in front of them. The budget is derived under Sizes and margins. The compare stage before edge 5 is the deepest of the reply path, since the key fans out to 48 compare bits in each rule, so the matcher is placed next to the receive unit.
+The template read data get half a period, from the falling edge in cycle 7 to edge 8. They go straight into flops placed beside the macro pins, with no logic in front of them. The budget is derived under Sizes and margins. The compare stage before edge 5 is the deepest of the reply path, since the key fans out to 48 compare bits in each rule, so the matcher is placed next to the receive unit. It stays the deepest at 10 ns, and release 2.0 adds no stage to the reply path.
 
 Reply latency
 ^^^^^^^^^^^^^
 
-The reply latency L is counted at the ports, as the number of cycles from the bus cycle that carries the header's last symbol to the bus cycle that carries the reply's first symbol. The header's last symbol is on the receive bus in the cycle that ends at edge 0, where it is sampled, and the reply's first symbol is on the transmit bus in the cycle that starts at edge 11, where it is launched, so L is 12. When the issue cycle E+6 is a pacing gap, the reply is issued in the next cycle, which is valid (section Pacing), and L is 13. The specification's limit is 13, and L must equal that of the IHP reference, which is built from the same RTL and so has the same stages. Stages may be moved between edges, but none may be added. An LGOOD reply reads no template but passes the same stages, so its latency is the same.
+The reply latency L is counted at the ports, as the number of cycles from the bus cycle that carries the header's last symbol to the bus cycle that carries the reply's first symbol. The header's last symbol is on the receive bus in the cycle that ends at edge 0, where it is sampled, and the reply's first symbol is on the transmit bus in the cycle that starts at edge 11, where it is launched, so L is 12. When the issue cycle E+6 is a pacing gap, the reply is issued in the next cycle, which is valid (section Pacing), and L is 13. The specification's limit is 13, and L must equal that of the IHP reference, which is built from the same RTL and so has the same stages. Stages may be moved between edges, but none may be added. An LGOOD reply reads no template but passes the same stages, so its latency is the same. At 10 ns, L of 12 cycles is 120 ns and L of 13 is 130 ns, inside the 162.5 ns of 13 cycles at 80 MHz with which releases 1.0 to 1.2 met the link timers.
 
 A reply that meets a packet already on the transmit bus leaves after that packet, because USB 3 allows nothing inside a packet. The Foreshore-PXE interface, section Reply latency, gives how L is then counted, and the limit of 13 holds for every reply counted that way.
 
@@ -137,14 +137,33 @@ Pacing
 
 Each cycle the pacer adds N (``PACING``) to a 6-bit accumulator. When the sum reaches 32, the cycle is a valid slot and 32 is subtracted. The slot decision is made at issue and travels with the word, so ``tx_valid`` follows it five cycles later. After a gap the accumulator holds its old value plus N, which is at least 16 when N is at least 16, so the next sum reaches 32 and the next cycle is valid. Two gaps therefore never fall together, and a pacing gap delays a reply by one cycle at most. With N of 15, an accumulator at 0 gives 15 and then 30, which is two gaps in a row. N is therefore held to 16 to 32.
 
-At 80 MHz the bus offers 640 million symbol slots a second. A 5 Gb/s line carries 500 million symbols a second, so N = 25 matches it exactly (25/32 = 500/640). N = 32 sends in every cycle, and a 1,024-byte payload then occupies 128 consecutive words, of which a 5 Gb/s line fills 100.
+At 100 MHz the bus offers 800 million symbol slots a second. A 5 Gb/s line carries 500 million symbols a second, so N = 20 matches it exactly (20/32 = 500/800). Releases 1.0 to 1.2, at 80 MHz and 640 million slots, matched it at N = 25. The reset value of N stays 32. N = 32 sends in every cycle, and a 1,024-byte payload then occupies 128 consecutive words, of which a 5 Gb/s line fills 100.
 
 SKP ordered sets
 ^^^^^^^^^^^^^^^^
 
 The block sends no SKP or COM. The transmit PHY inserts SKP ordered sets at packet boundaries. SKP does not advance the scrambler, so the inserted symbols leave the scrambled stream intact for the partner. On receive, the receive unit drops SKP symbols that fall between packets, and they do not advance the descrambler. A SKP inside a packet ends it as truncated, as the Foreshore-PXE interface, section Receive, states.
 
-At N = 25 the block's words fill the 5 Gb/s line, so the transmit PHY can make room for its SKP ordered sets only by dropping logical idle symbols. Header packets and gaps between packets leave idle, but a long run of back-to-back data packets does not. For such runs software sets N to 24, which leaves 4% of the line for SKP ordered sets, several times what they need.
+At N = 20 the block's words fill the 5 Gb/s line, so the transmit PHY can make room for its SKP ordered sets only by dropping logical idle symbols. Header packets and gaps between packets leave idle, but a long run of back-to-back data packets does not. For such runs software sets N to 19, which leaves 5% of the line for SKP ordered sets, several times what they need.
+
+CRC-16 error
+^^^^^^^^^^^^
+
+Bit 2 of ``CONTROL`` arms a one-shot CRC-16 error (Foreshore-PXE interface, section CRC-16 error). It is built from three registers of the RTL, which are ordinary scan flops on the chains, like every other core register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``u_regs.crc_error``
+     - 0 at the core reset, ``access_data[2]`` on a write of ``CONTROL``, else 0 when ``crc_word_scrambled`` is 1, else held
+   * - ``u_tx.crc_word_formed``
+     - 1 when the transmit builder forms a header's word 2 (``word_type`` is ``WORD_HEADER2``), else 0
+   * - ``u_tx.crc_word_scrambled``
+     - ``crc_word_formed``, one cycle later, when the word is in the scrambled stage
+
+The output register takes ``tx_data[10]`` as ``scrambled_data[10] XOR (crc_error AND crc_word_scrambled)``. The scrambler adds its keystream bit by bit, so inverting the bit after the scrambler puts the same symbol on the bus as inverting it before. The error state is sampled one cycle before the word goes onto the bus and cleared in the cycle in which it is sent, and a write of ``CONTROL`` in that cycle wins over the clear. Bit 2 is read back through the ``CONTROL`` row of the read multiplexer, beside bits 0 and 1.
 
 Memories
 --------
@@ -255,7 +274,7 @@ Clocks
      - Root
      - Sinks
    * - ``clk``
-     - 12.5 ns
+     - 10 ns
      - pin at the south edge, in the middle of the south row's centre gap
      - about 6,500 registers, the 48 clock gates and the 16 clock pins of the eight macros
    * - ``ring_clk``
@@ -268,13 +287,13 @@ The ``clk`` tree enters through the south centre gap. Its root buffer (sky130_fd
 Skew
 ^^^^
 
-The plan bounded the tree's skew at 0.15 ns. The bound that the design needs follows from the paths that skew eats into, all at ss_100C_1v60:
+The plan bounded the tree's skew at 0.15 ns. The bound that the design needs follows from the paths that skew eats into, all at ss_100C_1v60 and at the 10 ns period:
 
-- Port budgets count from the mean clock arrival at the port registers, and a port register may lie 2% of the period, 0.25 ns, from that mean before its budget no longer holds.
-- The half-period template read leaves 4.14 ns for skew between a macro's clock pin and its read flops, duty cycle error and wire (section Sizes and margins). A macro pin and its flops within 0.5 ns of each other leave more than 3 ns of that.
-- A register-to-register stage is timed with the propagated clocks, so its skew is part of the sign-off setup and hold slack. The RTL leaves about half of each stage for wire, repair and derate, and a skew of 0.5 ns takes less than a tenth of it.
+- Port budgets count from the mean clock arrival at the port registers, and a port register may lie 2% of the period from that mean before its budget no longer holds. That is 0.20 ns at 10 ns, against 0.25 ns at 12.5 ns. The trigger ports, which keep about 2 ns for their buffer and wire, can least absorb more.
+- The half-period template read leaves 2.89 ns for skew between a macro's clock pin and its read flops, duty cycle error and wire (section Sizes and margins). A macro pin and its flops within 0.5 ns of each other leave 2.39 ns of that.
+- A register-to-register stage is timed with the propagated clocks, so its skew is part of the sign-off setup and hold slack, together with the derates of the launch and capture clock paths below their common point. A stage leaves 8.04 ns for logic and wire, and the 5 ns of logic for which the RTL is pipelined, with its 5% derate, leaves 2.79 ns for wire and repair. A skew of 0.5 ns takes less than a fifth of that.
 
-The tree is therefore held to 0.5 ns of skew over all ``clk`` registers and macro clock pins at ss, with every port register within 0.25 ns of the port registers' mean. The tree builder, with its timing-driven balancing, came to between 0.26 and 0.41 ns of estimated skew at placement over ten sets of options, and none reached 0.15 ns. The routed tree has 0.362 ns over the registers and 0.381 ns with the macro clock pins, and the port registers lie within 0.235 ns of their mean (run record "Closure on the starting-utilization outline"). The project's clock report gives skew and insertion delay at ss and ff in both modes.
+The tree is therefore held to 0.5 ns of skew over all ``clk`` registers and macro clock pins at ss, as at 12.5 ns, with every port register within 0.20 ns of the port registers' mean. The port bound is tighter than the 0.25 ns of releases 1.0 to 1.2. On the layout of release 1.0 the tree builder, with its timing-driven balancing, came to between 0.26 and 0.41 ns of estimated skew at placement over ten sets of options, and none reached 0.15 ns. That routed tree had 0.362 ns over the registers and 0.381 ns with the macro clock pins, and its port registers lay within 0.235 ns of their mean (run record "Closure on the starting-utilization outline"). It would meet the 0.5 ns bound but not the port bound of 0.20 ns, so the port registers of release 2.0 must lie closer to their mean. The project's clock report gives skew and insertion delay at ss and ff in both modes.
 
 Constraints
 -----------
@@ -289,7 +308,7 @@ The constraints hold one SDC for each mode, arranged by clock and interface. The
      - ``ring_clk``
      - Case analysis
    * - ``func``
-     - 12.5 ns
+     - 10 ns
      - 40 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -348,27 +367,53 @@ The constraints hold one SDC for each mode, arranged by clock and interface. The
      - ``func``, ``shift``
      -
      - 0 and 20 ns
-   * - ``scan_in``
-     - ``clk``, chain 7 ``ring_clk``
+   * - ``scan_in[6:0]``
+     - ``clk``
      - ``shift``
      - 0 and 20 ns
      -
-   * - ``scan_out``
-     - ``clk``, chain 7 ``ring_clk``
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - ``func``
+     - 0 and 5.0 ns
+     -
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - ``func``, ``shift``
+     - 0 and 20 ns
+     -
+   * - ``scan_out[6:0]``
+     - ``clk``
      - ``shift``
      -
      - 0 and 20 ns
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - ``func``
+     -
+     - 0 and 5.0 ns
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - ``func``, ``shift``
+     -
+     - 0 and 20 ns
 
-Budgets count from the mean clock arrival at the port registers, so the clock tree's insertion delay is not part of them. Each input, clocks included, is driven by sky130_fd_sc_hd__buf_4, and each output drives 10 fF. Each port has a register at its pin and no logic between pin and register. On the west and east edges the port registers stand beside their pins. The pins on the north and south edges stand in the centre gaps, about 470 um from the nearest row of the band, and their buffered wires fit the 20 ns ring budgets and the 6.8 ns trigger budgets with several nanoseconds to spare.
+Budgets count from the mean clock arrival at the port registers, so the clock tree's insertion delay is not part of them. Each input, clocks included, is driven by sky130_fd_sc_hd__buf_4, and each output drives 10 fF. Each port has a register at its pin and no logic between pin and register. On the west and east edges the port registers stand beside their pins. The pins on the north and south edges stand in the centre gaps, about 470 um from the nearest row of the band. Their buffered wires fit the 20 ns ring budgets with about 18 ns to spare. The 6.8 ns trigger budgets leave about 2 ns for the port buffer and the wire at 10 ns, against several nanoseconds at 80 MHz, so the trigger wires are the tightest port paths of the block (section Sizes and margins).
 
-Paths between ``clk`` and ``ring_clk`` run only through the synchronizers and the held fields listed under Ring. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 12.5 ns and has no hold check (``set_false_path -hold``). The receiving side reads a held field no sooner than two of its own edges after the synchronized control changes, so a bound of one core period keeps each field settled before it is read, and leaves a synchronizer's first stage nearly a full period to resolve. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs and are bounded to 12.5 ns in the same way. In ``func`` they reach only the clears of their reset synchronizers, and in ``shift``, with ``test_mode`` at 1, they reach the registers directly. The release of each synchronized reset is timed by the recovery and removal checks of the registers it reaches.
+Each scan port gets half of its chain's period in every mode. Chains 0 to 6 therefore have 20 ns in ``shift`` and 5.0 ns in ``func``, half the 10 ns period, and chain 7 keeps 20 ns on ``ring_clk`` in both. The ``shift`` budgets are the locked limits. The ``func`` budgets follow from the period and keep the scan ports timed against their registers at the pins in the functional mode as well.
+
+Paths between ``clk`` and ``ring_clk`` run only through the synchronizers and the held fields listed under Ring. Each is bounded by ``set_max_delay -ignore_clock_latency`` to one functional core period, 10 ns, and has no hold check (``set_false_path -hold``). The bound is the same in ``shift``, where ``clk`` runs at 40 ns, because the same wires serve both modes and the functional period is the tighter case.
+
+The bound keeps each held field settled before the receiving side reads it. A field is loaded no later than its control and held while the control is high. The first flop of a synchronizer takes the control at the first edge of its clock after the control arrives, and the second flop at the next edge. With the ring period at four core periods, a synchronized request is therefore seen two core edges after it arrives, up to 20 ns later, and a synchronized acknowledge two ring edges after it arrives, up to 80 ns later. The receiving side registers the fields one edge later still, more than 20 ns after the request arrived in the core and more than 80 ns after the acknowledge arrived in the ring. A field path held to 10 ns, the setup of its register included, is thus settled with more than 10 ns to spare in the core and more than 70 ns in the ring, which also covers the difference between the two trees' insertion delays that the bound ignores. The path from the first to the second flop of a synchronizer is an ordinary timed path between neighbouring flops, so the first flop has nearly the whole period of its own clock to resolve, about 8 ns in the core and about 37 ns in the ring.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs and are bounded to 10 ns in the same way. In ``func`` they reach only the clears of their reset synchronizers, and in ``shift``, with ``test_mode`` at 1, they reach the registers directly. The release of each synchronized reset is timed by the recovery and removal checks of the registers it reaches.
 
 Derates
 ^^^^^^^
 
 From placement on, the flow's stages and the sign-off timing apply on-chip variation derates of 5%, early and late, on cells and nets (``set_timing_derate -early 0.95 -late 1.05``). They are applied as in the reference article "On-chip variation and derates", sections "The Derate" and "Which Is Used Where".
 
-The SRAM macros have a typical view only. Their delays and setup times are therefore scaled at each corner by the ratio of comparable sky130 cells to their typical figures, with 10% for the typical view and the 5% variation on top. The comparable cells are flip-flops and buffers (sky130_fd_sc_hd__dfxtp_1, dfxtp_4, dfrtp_1, buf_2 and buf_4), taken at a slew of 0.1 ns and a load of 5 fF, since the macro's read path is a clocked path from its clock pin through its own drivers. The script scripts/sram_corner_ratio.tcl reads their delays from the kit's Liberty tables and prints the factors. At ss_100C_1v60 their delays are 1.63 to 2.00 times those at tt_025C_1v80, and at ff_n40C_1v95 0.64 to 0.73 times. The late factor is the largest ratio times 1.10 x 1.05 and the early factor the smallest ratio times 0.90 x 0.95. Neither may favour the macro over its typical view, so the late factor is at least 1.155 and the early factor at most 0.855:
+The SRAM macros have a typical view only. Their delays, setup times and hold times are therefore scaled at each corner by the ratio of comparable sky130 cells to their typical figures, with 10% for the typical view and the 5% variation on top. The comparable cells are flip-flops and buffers (sky130_fd_sc_hd__dfxtp_1, dfxtp_4, dfrtp_1, buf_2 and buf_4), taken at a slew of 0.1 ns and a load of 5 fF, since the macro's read path is a clocked path from its clock pin through its own drivers. The script scripts/sram_corner_ratio.tcl reads their delays from the kit's Liberty tables and prints the factors. At ss_100C_1v60 their delays are 1.63 to 2.00 times those at tt_025C_1v80, and at ff_n40C_1v95 0.64 to 0.73 times. The late factor is the largest ratio times 1.10 x 1.05 and the early factor the smallest ratio times 0.90 x 0.95. Neither may favour the macro over its typical view, so the late factor is at least 1.155 and the early factor at most 0.855:
 
 .. list-table:: Macro derates (estimate)
    :header-rows: 1
@@ -386,7 +431,7 @@ The SRAM macros have a typical view only. Their delays and setup times are there
      - 1.155
      - 0.544 (0.637 x 0.855)
 
-The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's setup times are scaled by the late factor with ``set_timing_derate -cell_check``, the direction that makes a setup check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, and they keep their typical figures. The early factor would shorten them and so make the hold checks harder, which leaves the hold checks at the macro pins optimistic by at most 26 ps at ff (0.056 ns times 1 - 0.544). The constraints' comment on this line gives the reason incompletely and is kept, since the constraints of release 1.2 are frozen. Every figure that rests on these factors is an estimate.
+The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's checks are scaled with ``set_timing_derate -cell_check``, the setup times by the late factor and the hold times by the early factor (``-cell_check -early``). Each is the direction that makes its check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, so the early factor brings them closer to zero, and data must stay at a macro pin up to 26 ps longer after the clock at ff (0.056 ns times 1 - 0.544) and 8 ps longer at ss and tt (0.056 ns times 1 - 0.855). Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by those amounts. Every figure that rests on these factors is an estimate.
 
 Resets
 ------
@@ -425,7 +470,11 @@ Floorplan
 Outline
 ^^^^^^^
 
-The starting utilization is counted as the floorplan command counts it: the area of the cells in the netlist as it enters the floorplan, the eight macros included and the flops not yet swapped for scan flops, over the core area. Taps, scan flops, repair buffers and the clock tree come on top. It is 46% at an aspect ratio of 1.6:1, with the long side east-west. The frozen netlist of synthesis holds 21,552 cells and the eight macros in 2,519,181 um2, of which the macros take 2,276,308 um2, so the core is 2,959.64 x 1,846.88 um (46.09%, aspect 1.603). The floorplan command asks for margins of 10 um and snaps the core to the site and row grid, which leaves 10.25 um at the west and east edges, 10.88 um at the south and 12.32 um at the north. The die is then 2,980.13 x 1,870.08 um, or 5,573,082 um2 against the specification's limit of 5,660,000 um2. The aspect ratio is that of the core. The floorplan script prints these figures, and the project's floorplan check holds the starting utilization within 45.5% to 46.5% and the aspect within 1.58 to 1.62.
+The starting utilization is counted as the floorplan command counts it: the area of the cells in the netlist as it enters the floorplan, the eight macros included and the flops not yet swapped for scan flops, over the core area. Taps, scan flops, repair buffers and the clock tree come on top. It is 46% at an aspect ratio of 1.6:1, with the long side east-west.
+
+Release 2.0 keeps the core and die coordinates of release 1.2, with its pin positions and macro placement, so the chip takes the new abstract without a floorplan change. The floorplan therefore takes release 1.2's core coordinates instead of sizing the core from the netlist. The core is 2,959.64 x 1,846.88 um (5,466,100 um2, aspect 1.603), and the die 2,980.13 x 1,870.08 um, or 5,573,082 um2 against the specification's limit of 5,660,000 um2. The starting utilization must stay within 45.5% to 46.5% of that core, which holds the netlist between 2,487,076 and 2,541,736 um2, macros included. The first synthesis at 10 ns holds 21,626 cells in 2,519,161.9 um2 with the macros, 46.09% of the core, as at 80 MHz. The restructured stages may therefore add up to 22,574 um2 of cells before the starting utilization passes 46.5%. The floorplan script prints these figures, and the project's floorplan check holds the starting utilization to that range and the aspect within 1.58 to 1.62.
+
+Release 1.0 sized the core from its frozen netlist of synthesis at 80 MHz, 21,552 cells and the eight macros in 2,519,181 um2, of which the macros take 2,276,308 um2, which gave the core above at 46.09%. The floorplan command asked for margins of 10 um and snapped the core to the site and row grid, which left 10.25 um at the west and east edges, 10.88 um at the south and 12.32 um at the north, and release 2.0 keeps these margins with the core. The aspect ratio is that of the core.
 
 The first plan counted the standard cells alone against the core less the macros. At 46% that outline is about 2,169 x 1,356 um, in which the macro stack leaves 26 um channels, and the larger planned core of 2,282 x 1,426 um already overflowed at global routing by 65,887 tracks, with 829 nets crossing the middle macro column (run record "First routes"). The widened core of the first layouts, 2,598 x 1,624 um, measured 15.7% by that count. Both earlier outlines stand in the run records.
 
@@ -485,7 +534,7 @@ The core is wide enough for four macros a row (4 x 683.1 = 2,732.4 um of 2,959.6
      - 2,263.20
      - 67.26
 
-The macros of a row stand 60 um apart, and the rest of the width is left at the row ends. Placed on the site grid, the gaps come out at 59.80 to 60.26 um and the row ends at 23.46 um. Each macro's upper edge is placed 0.8 um above a multiple of 6.9 um, which the first layouts found to be where the router reaches the pins on the long edges in both orientations, so the readback channels come out at 56.38 um (south) and 56.06 um (north) and the band at 901.36 um. Every row in a channel, gap or row end is at least 14 um long or tall, so it gets taps.
+Release 2.0 places the macros at these coordinates, as every release since 1.0 has. The macros of a row stand 60 um apart, and the rest of the width is left at the row ends. Placed on the site grid, the gaps come out at 59.80 to 60.26 um and the row ends at 23.46 um. Each macro's upper edge is placed 0.8 um above a multiple of 6.9 um, which the first layouts found to be where the router reaches the pins on the long edges in both orientations, so the readback channels come out at 56.38 um (south) and 56.06 um (north) and the band at 901.36 um. Every row in a channel, gap or row end is at least 14 um long or tall, so it gets taps.
 
 The data flow sets the columns. The receive words enter at the west edge, and the capture unit writes both halves of an entry at once, so the capture macros take the two western columns of both rows (the low half north, the high half south). The transmit side takes the two eastern columns: the templates north, under which the transmit builder reads them in half a period, and the script south, beside the sequencer. The rule hits, the reply requests and the capture data then run from west to east through the band, and no west-east net has to pass a macro.
 
@@ -608,7 +657,7 @@ Pins
      - 26
      - over the south row's centre gap
 
-The clocks and resets stand in the middle of their gap, 4 um apart. The ring chain's scan pins stand with the ring pins, beside the ring registers that the chain holds. Pins on the west and east edges are on met3, and those on the north and south edges on met2. Signals use met1 to met4, and met5 carries only the power grid.
+The pin positions are those of release 1.2, which release 2.0 keeps. The clocks and resets stand in the middle of their gap, 4 um apart. The ring chain's scan pins stand with the ring pins, beside the ring registers that the chain holds. Pins on the west and east edges are on met3, and those on the north and south edges on met2. Signals use met1 to met4, and met5 carries only the power grid.
 
 Power grid
 ----------
@@ -736,82 +785,12 @@ The macros take 83.49 mW in the sign-off power, about 10.4 mW each or 40 pF a cy
 Metal-only change of release 1.2
 --------------------------------
 
-Release 1.2 adds the one-shot CRC-16 error of ``CONTROL`` bit 2 (interface, section CRC-16 error) to the layout of release 1.1 in metal alone. Release 1.1 readied its base layers for production, so its cells, their places, the fill and decap cells, the clock tree and the power grid stay as they are, and the function is wired from spares. The change is three register bits and a few gates, within the reach of the spare islands, and it is the first use of the spares, which shows whether they serve. A change in the base layers would need every mask again.
-
-The RTL of release 1.1 stays frozen, so that make rebuilds the 1.1 database exactly. The change is a patch of the RTL that make applies to a copy, and the copy is synthesized with the released script, both for sky130 and for the IHP reference. The patch adds three registers:
-
-.. list-table:: Registers of the change
-   :header-rows: 1
-
-   * - Register
-     - Next state
-   * - ``u_regs.crc_error``
-     - 0 at the core reset; ``access_data[2]`` on a write of ``CONTROL``; else 0 when ``crc_word_scrambled`` is 1; else held
-   * - ``u_tx.crc_word_formed``
-     - 1 when the transmit builder forms a header's word 2 (``word_type`` is ``WORD_HEADER2``)
-   * - ``u_tx.crc_word_scrambled``
-     - ``crc_word_formed``, one cycle later, when the word is in the scrambled stage
-
-The output register takes ``tx_data[10]`` as ``scrambled_data[10] XOR (crc_error AND crc_word_scrambled)``. The scrambler adds its keystream bit by bit, so inverting the bit after the scrambler puts the same symbol on the bus as inverting it before, and the error state can be sampled one cycle before the word goes onto the bus and cleared in the cycle it is sent. The response register takes bit 2 as ``response_next[2] OR (selected[CONTROL] AND crc_error)``. The select is one-hot and only a register read of ``CONTROL`` loads the response with it set, so this is the read source of ``CONTROL`` bit 2, and it needs no change of the read multiplexer.
-
-No tool computes a functional patch. The changed registers' fan-in cones were taken from the synthesized netlist of the patched RTL and mapped by hand onto spares, each nearest its loads. The cones need an AND, an OR and a hold, which the mix lacks as such: the AND of the error with the scrambled stage is a ``nand2`` and an ``inv``, the hold of the error bit is an ``xor2`` of the bit with that AND (which clears it), followed by a ``mux2`` for the write, and the OR into the response register is an ``aoi21`` and an ``inv``. The decode of ``WORD_HEADER2`` is an existing net of the transmit builder (``u_tx._0189_``), and the inverse of the ``CONTROL`` write strobe is the existing net that the other ``CONTROL`` bits use (``u_regs._0105_``). The registers unit and the transmit output registers are about 1,300 um apart. The word-formed strobe crosses the band westward and the flip eastward, each with a buffer in the island halfway, and the error bit and its clear travel the 490 um between islands 25 and 32 in each direction. The error bit leaves its flop through the island's buffer, since the flop alone drove that leg at 0.73 ns of slew at ss against the limit of 0.75 ns (run record "Metal-only change").
-
-.. list-table:: Spares used by the change
-   :header-rows: 1
-
-   * - Island
-     - Type
-     - Job
-   * - 25
-     - ``dff``
-     - ``u_regs.crc_error``
-   * - 25
-     - ``mux2``
-     - load on a ``CONTROL`` write, hold otherwise
-   * - 25
-     - ``xor2``
-     - clear as the corrupted word is sent
-   * - 25
-     - ``aoi21``, ``inv``
-     - OR of the error bit into the response register's bit 2
-   * - 25
-     - ``buf``
-     - drives the error bit eastward
-   * - 34
-     - ``dff``
-     - ``u_tx.crc_word_formed``
-   * - 34
-     - ``buf``
-     - drives the word-formed strobe westward
-   * - 33
-     - ``buf``
-     - repeats it halfway
-   * - 32
-     - ``dff``
-     - ``u_tx.crc_word_scrambled``
-   * - 32
-     - ``nand2``, ``inv``
-     - AND of the error bit and the scrambled stage, for the clear
-   * - 32
-     - ``buf``
-     - drives the inverted AND eastward
-   * - 33
-     - ``inv``
-     - repeats it halfway and restores its polarity
-   * - 34
-     - ``xor2``
-     - inverts ``tx_data[10]`` at the output register's input
-
-Each spare flop's clock pin joins the leaf of the existing tree nearest to it whose sinks are registers of the same unit, so that its arrival is that of its neighbours and no branch of the tree changes. The error bit joins ``clknet_leaf_686_clk``, the leaf of ``match_enable``, the other bits of ``CONTROL`` written by the same strobe. The word-formed flop joins ``clknet_leaf_461_clk``, a leaf of the transmit builder's formed-word registers 13 um from its island. The scrambled-stage flop joins ``clknet_leaf_715_clk``, a leaf of the reply queue 14 um from its island. The nearest leaves to island 25 drive counter clock gates, whose arrival is earlier than a register's, so they are not used. Each flop's reset pin joins the nearest branch of the core reset tree.
-
-The routing is a scripted stage on the routed 1.1 database: the patch, an incremental global route of the changed nets with the router's antenna jumpers, a detailed route of those nets on met1 to met4, and the checks. No cell is added, removed, moved or resized, and met5 and via4 are not touched. A spare buffer is the only repair that metal allows, and the four buffers of the long legs are planned into the patch, so no repair step runs. The spare flops are not scan flops, so the three new registers stay out of the chains. Their faults and those of the gates between them need a flop at 1 that scan cannot load, and the project runs no ATPG to count them (integration notes, section Metal-only changes).
-
-The ECO has its own sign-off configuration, with the same locked limits and its own goals. Its frozen check holds the start database's base layers, placement, pins, outline, ports and clock tree, with the three flops excepted as new sinks, and the met5 and via4 shapes, and goals hold the cells added, removed, moved and resized at 0. The equivalence check proves the changed layout against the synthesized netlist of the patched RTL, and the RTL check against the patched RTL.
+Release 1.2 added the CRC-16 error of ``CONTROL`` bit 2 to the layout of release 1.1 in metal alone, as the first use of the spare cells. The RTL of release 1.1 stayed frozen and the change was a patch applied to a copy. Its three registers and their gates were wired from 15 spares of islands 25, 32, 33 and 34, the flops on existing clock leaves and out of the scan chains, and no cell was added, removed, moved or resized (run record "Metal-only change"). Release 2.0 builds the function from the RTL (section CRC-16 error), so its registers are scan flops on the chains and its gates are ordinary cells of synthesis.
 
 Sizes and margins
 -----------------
 
-The figures below are taken at ss_100C_1v60 from the kit's Liberty tables, at slews up to 0.2 ns. Clock to output is 0.86 ns (0.82 ns of sky130_fd_sc_hd__dfrtp_1 with the 5% late derate), and setup is 0.72 ns (sky130_fd_sc_hd__sdfrtp_1, the scan flop with reset).
+The figures below are taken at ss_100C_1v60 from the kit's Liberty tables, at slews up to 0.2 ns, for the 10 ns period. Clock to output is 0.86 ns (0.82 ns of sky130_fd_sc_hd__dfrtp_1 with the 5% late derate), and setup is 0.72 ns (sky130_fd_sc_hd__sdfrtp_1, the scan flop with reset).
 
 .. list-table:: Half-period template read, falling edge in cycle 7 to edge 8 (estimate)
    :header-rows: 1
@@ -819,7 +798,7 @@ The figures below are taken at ss_100C_1v60 from the kit's Liberty tables, at sl
    * - Item
      - ns
    * - Half period
-     - 6.25
+     - 5.00
    * - Setup uncertainty
      - -0.38
    * - Setup of the read flop (sky130_fd_sc_hd__sdfxtp_1)
@@ -827,9 +806,9 @@ The figures below are taken at ss_100C_1v60 from the kit's Liberty tables, at sl
    * - Macro read delay after the falling edge, 0.529 typical x 2.307
      - -1.22
    * - Left for skew between the macro's clock pin and its read flops, duty cycle error of the tree, and wire
-     - 4.14
+     - 2.89
 
-The typical read delay of 0.529 ns is the macro's value at its largest load (27.6 fF), well above the load of a flop beside the pin.
+The typical read delay of 0.529 ns is the macro's value at its largest load (27.6 fF), well above the load of a flop beside the pin. The read keeps 2.89 ns for skew and wire, against 4.14 ns with the 6.25 ns half period of releases 1.0 to 1.2.
 
 .. list-table:: Template address, edge 6 to the macro's latch at edge 7 (estimate)
    :header-rows: 1
@@ -837,7 +816,7 @@ The typical read delay of 0.529 ns is the macro's value at its largest load (27.
    * - Item
      - ns
    * - Period
-     - 12.5
+     - 10.0
    * - Setup uncertainty
      - -0.38
    * - Clock to output of the selection register
@@ -845,7 +824,7 @@ The typical read delay of 0.529 ns is the macro's value at its largest load (27.
    * - Macro address setup, 0.103 typical x 2.307
      - -0.24
    * - Left for the port A arbiter and the wire across the die to the template macros
-     - 11.02
+     - 8.52
 
 .. list-table:: Stage depth
    :header-rows: 1
@@ -853,7 +832,7 @@ The typical read delay of 0.529 ns is the macro's value at its largest load (27.
    * - Item
      - ns
    * - Period
-     - 12.5
+     - 10.0
    * - Setup uncertainty
      - -0.38
    * - Clock to output
@@ -861,9 +840,11 @@ The typical read delay of 0.529 ns is the macro's value at its largest load (27.
    * - Setup
      - -0.72
    * - Left for logic and wire
-     - 10.54
+     - 8.04
 
-The RTL is pipelined for about 5 ns of logic a stage (12 to 14 cell levels, where a full adder or a mux4 takes 1.2 ns), which leaves about half the stage for wire, repair and the 5% derate on the path.
+A stage leaves 8.04 ns for logic and wire at 10 ns, against 10.54 ns at 12.5 ns. The clock to output already carries the 5% late derate. The derates of the launch and capture clock paths below their common point act as skew and are counted with it (section Skew). The RTL is pipelined for about 5 ns of logic a stage (12 to 14 cell levels, where a full adder or a mux4 takes 1.2 ns). With the 5% late derate on that logic, 0.25 ns, the stage keeps 2.79 ns for wire and repair, where at 12.5 ns it kept about half the stage.
+
+Two stages of release 1.2 are restructured for 10 ns. The descrambler's advance over eight symbols is linear in its 16 state bits, so the keystream of each symbol position and each possible next state are formed as parity trees of those bits. SKP holds the LFSR and COM resets it, so the number of advancing symbols before each lane is formed from the lane flags as a parallel prefix, and the advanced state is chosen by a one-hot AND-OR selection on that count. The matcher's rule readback multiplexer serves only the ring, which waits for the handshake. It is restructured so that no register access changes its cycle. Every access keeps the number of core cycles that the Foreshore-PXE interface gives it, whatever its address, and a register stage, where one is needed, goes where the handshake already waits, for every address alike.
 
 .. list-table:: Port budgets, what is left inside the block
    :header-rows: 1
@@ -875,29 +856,29 @@ The RTL is pipelined for about 5 ns of logic a stage (12 to 14 cell levels, wher
      - Register
      - Left for the port buffer and wire
    * - ``rx_*``
-     - 12.5
+     - 10.0
      - 5.6
      - 0.38
      - 0.72 setup
-     - 5.80
+     - 3.30
    * - ``tx_*``
-     - 12.5
+     - 10.0
      - 5.0
      - 0.38
      - 0.86 clock to output
-     - 6.26
+     - 3.76
    * - ``trig_in``
-     - 12.5
+     - 10.0
      - 6.8
      - 0.38
      - 0.72 setup
-     - 4.60
+     - 2.10
    * - ``trig_out``
-     - 12.5
+     - 10.0
      - 6.8
      - 0.38
      - 0.86 clock to output
-     - 4.46
+     - 1.96
    * - ``ring_in_*``
      - 40
      - 20
@@ -910,18 +891,30 @@ The RTL is pipelined for about 5 ns of logic a stage (12 to 14 cell levels, wher
      - 1.2
      - 0.86 clock to output
      - 17.94
-   * - ``scan_in``, chains 0 to 6
+   * - ``scan_in``, chains 0 to 6, ``shift``
      - 40
      - 20
      - 0.38
      - 0.72 setup
      - 18.90
-   * - ``scan_out``, chains 0 to 6
+   * - ``scan_out``, chains 0 to 6, ``shift``
      - 40
      - 20
      - 0.38
      - 0.86 clock to output
      - 18.76
+   * - ``scan_in``, chains 0 to 6, ``func``
+     - 10.0
+     - 5.0
+     - 0.38
+     - 0.72 setup
+     - 3.90
+   * - ``scan_out``, chains 0 to 6, ``func``
+     - 10.0
+     - 5.0
+     - 0.38
+     - 0.86 clock to output
+     - 3.76
    * - ``scan_in``, chain 7
      - 40
      - 20
@@ -934,6 +927,8 @@ The RTL is pipelined for about 5 ns of logic a stage (12 to 14 cell levels, wher
      - 1.2
      - 0.86 clock to output
      - 17.94
+
+At 10 ns the trigger ports keep 2.10 ns (``trig_in``) and 1.96 ns (``trig_out``) for the buffer and the wire from the south pins, against 4.60 and 4.46 ns at 12.5 ns, and the receive and transmit ports 3.30 and 3.76 ns, against 5.80 and 6.26 ns. The ring and scan shift budgets are unchanged, since their clocks stay at 40 ns.
 
 Since the budgets count from the mean clock arrival, a port register whose clock arrives away from the mean can lose that difference from the figures above, so the tree keeps the port registers close to the mean. With a minimum input delay of 0 ns, a late port register can also need hold buffers at the fast corner.
 
@@ -977,6 +972,8 @@ The self-checking testbench is written from this specification and the Foreshore
      - entries, stop and wrap modes, triggers, readback of the oldest entry while capture wraps, a ``TIMESTAMP_LOW`` read against link commands sampled at the edges that start and end its cycle
    * - ring
      - frames and status codes, template writes and readback during back-to-back sends at 32 in 32, with the longest service time reported, a READ and a WRITE whose requests meet the core at the same phase performed in the same cycle, and receive scrambling switched by a ``CONTROL`` write from the word sampled at the write's edge
+   * - crc_error
+     - ``CONTROL`` bit 2 armed, disarmed and armed again before, in and after the cycle of a header's word 2, with reads around its clear, for ACK replies, scripted header packets and data packet headers, and a core reset with the error armed
    * - core_reset
      - core reset in mid-traffic, and every 0.9 core cycles through the handshake of a write that starts the sequencer with both outcomes seen, a core reset shorter than one ``ring_clk`` period, an access in the first cycle after release
    * - ring_reset
