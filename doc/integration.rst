@@ -1,7 +1,9 @@
 Foreshore-PXE integration notes
 ===============================
 
-Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four, and the block runs at 80 MHz on ``clk`` and 25 MHz on ``ring_clk``. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking. The figures below are those of release 1.1, whose layout adds spare and decap cells to that of release 1.0 and keeps its outline, pins, macro placement and power grid.
+Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.0 runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
+
+Release 2.0 keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Its base layers are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of release 1.2, whose layout is that of release 1.1 with a metal-only change. Release 1.1 added spare and decap cells to the layout of release 1.0 and kept its outline, pins, macro placement and power grid. These figures are measured again on the layout of release 2.0.
 
 Hand-off views
 --------------
@@ -100,21 +102,23 @@ Positions are pin centres in die coordinates, with the origin at the die's lower
      - x = 1,468.6 to 1,511.8, ``clk`` at 1,487.9
      - core clock and reset, analyzer, test controller
 
-The north and south pins stand in the gaps between the two middle macros of each row, so their wires reach the logic 470 um inside the block. The block's signals use met1 to met4 over the whole core and met5 carries its supply straps, so the chip must route no signal across the block.
+Release 2.0 keeps these positions. The north and south pins stand in the gaps between the two middle macros of each row, so their wires reach the logic 470 um inside the block. The block's signals use met1 to met4 over the whole core and met5 carries its supply straps, so the chip must route no signal across the block.
 
 Supply
 ------
 
 The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. With 6 mW for each macro and the power of the sustained workload (102.5 mW in all, 83.5 mW of it an estimate for the macros), the static drop inside the block is 5.52 mV on ``VPWR`` and 5.34 mV on ``VGND``, 0.31% and 0.30% of the supply, against the specification's 3% a rail. The block therefore takes about a tenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%.
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 1.2 at 80 MHz, with 6 mW for each macro and the power of the sustained workload (102.5 mW in all, 83.5 mW of it an estimate for the macros), the static drop inside the block was 5.52 mV on ``VPWR`` and 5.34 mV on ``VGND``, 0.31% and 0.30% of the supply, against the specification's 3% a rail. The block took about a tenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. The drop of release 2.0 is measured on its own layout.
 
 Clocks and resets
 -----------------
 
-``clk`` must be derived from the PHY's reference clock, so that the pacing of the transmit bus can match the line. ``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
+``clk`` must be derived from the PHY's reference clock, so that the pacing of the transmit bus can match the line. At 100 MHz the transmit bus offers 800 million symbol slots a second, and a ``PACING`` of 20 matches a 5 Gb/s line (20/32 = 500/800), where releases 1.0 to 1.2 at 80 MHz used 25. The reset value stays 32, a word in every cycle. The Foreshore-PXE specification, section Pacing, derives these values.
 
-.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires, release 1.1)
+``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with ``clk`` at 10 ns and ``ring_clk`` at 40 ns, with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
+
+.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires, release 1.1, kept by release 1.2)
    :header-rows: 1
 
    * - Clock
@@ -130,30 +134,30 @@ Clocks and resets
      - 0.725 ns, skew 0.028 ns
      - 0.480 ns, skew 0.019 ns
 
-The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner.
+The Liberty models carry the arrivals of their release into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner. The insertion delay and skew of release 2.0 are measured on its own layout.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 
 Port timing
 -----------
 
-The port budgets are given in the Foreshore-PXE specification, section Constraints. They are the chip's share of each port path, counted from the mean clock arrival at the block's port registers, not from the clock pin. The Liberty models give that arrival against the clock pin, so the chip can align its own launching and capturing registers with it. For example, receive data must reach the block's pins within 5.6 ns of that mean arrival, and transmit data leave the block's pins no later than 7.5 ns after it, which leaves the chip 5.0 ns to capture them before the next edge.
+The port budgets are given in the Foreshore-PXE specification, section Constraints. They are the chip's share of each port path, counted from the mean clock arrival at the block's port registers, not from the clock pin. The Liberty models give that arrival against the clock pin, so the chip can align its own launching and capturing registers with it. For example, receive data must reach the block's pins within 5.6 ns of that mean arrival, and transmit data leave the block's pins no later than 5.0 ns after it, which leaves the chip 5.0 ns to capture them before the next edge at 10 ns.
 
-Each input, clocks included, is timed as driven by sky130_fd_sc_hd__buf_4, and each output as driving 10 fF. The chip must drive each input at least that strongly and keep each output's load within 10 fF, with a buffer or register next to the pin for a longer net. The trigger lines run across the die to the analyzer, so each needs such a stage near the block.
+Each input, clocks included, is timed as driven by sky130_fd_sc_hd__buf_4, and each output as driving 10 fF. The chip must drive each input at least that strongly and keep each output's load within 10 fF, with a buffer or register next to the pin for a longer net. The trigger lines run across the die to the analyzer, so each needs such a stage near the block. Their 6.8 ns is the chip's whole share. At 10 ns the block keeps only about 2 ns of each trigger path for its own port buffer and the wire from the south pins to the port register (2.10 ns for ``trig_in`` and 1.96 ns for ``trig_out``), against several nanoseconds at 80 MHz, so the trigger ports have the least margin of any port of the block.
 
 Scan
 ----
 
-``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk`` (774 or 775 flops each) and their pins stand on the south edge; chain 7 holds the ring registers on ``ring_clk`` (131 flops) and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage. The 55 spare flops are in no chain.
+``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk``, and their pins stand on the south edge. Chain 7 holds the ring registers on ``ring_clk``, and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage. In release 1.2 chains 0 to 6 hold 774 or 775 flops each and chain 7 holds 131, and the 55 spare flops and the three flops of the metal-only change are in no chain. In release 2.0 the three registers of ``CONTROL`` bit 2 are ordinary scan flops on the core chains.
 
-In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``scan_en`` also enables the clock gates, so every gated register shifts, and ``test_mode`` passes the reset ports straight to the registers. ``scan_in`` and ``scan_out`` have budgets of 20 ns. In functional operation ``scan_en`` and ``test_mode`` must be 0.
+In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``scan_en`` also enables the clock gates, so every gated register shifts, and ``test_mode`` passes the reset ports straight to the registers. ``scan_in`` and ``scan_out`` have budgets of 20 ns in ``shift``. In ``func`` the ports of chains 0 to 6 are timed with 5.0 ns, half the 10 ns period, and those of chain 7 keep 20 ns on ``ring_clk``. In functional operation ``scan_en`` and ``test_mode`` must be 0.
 
 Spare cells and decoupling
 --------------------------
 
-The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures.
+The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures. The figures below are those of release 1.2, on the base layers of release 1.1. The spares and decap cells of release 2.0 are counted on its own layout.
 
-The spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The four islands with the most logic within their reach, over the receive, matcher and capture logic in the west, hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 428 spares and 51 tie cells in all.
+In release 1.2 the spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The four islands with the most logic within their reach, over the receive, matcher and capture logic in the west, hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 428 spares and 51 tie cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +187,11 @@ The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,212 pF between the 
 Metal-only changes
 ------------------
 
-Release 1.2 is the first metal-only change of the 1.1 base layers. It adds ``CONTROL`` bit 2, a one-shot CRC-16 error: written with 1, it inverts bit 10 of the CRC-16 field of the next header packet sent, and it clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). Software that writes ``CONTROL`` back from an earlier read must clear bit 2, or it arms the error again. The register map is otherwise unchanged, and with the bit never set the block behaves as release 1.1.
+This section describes release 1.2, the first metal-only change, made on the base layers of release 1.1. Release 2.0 has base layers of its own, and the spares and metal-only steps for them are given later, from its layout. Release 2.0 builds ``CONTROL`` bit 2 from the RTL, with the same function at the ports, so the note below on writing ``CONTROL`` back holds for it as well.
 
-The change rewires 15 spares of islands 25, 32, 33 and 34 (Foreshore-PXE specification, section Metal-only change of release 1.2). Its wires lie on li1 (the router's pin access), met1 to met4 and the contacts and vias between them. No cell, fill or decap cell is added, removed, moved or resized, and met5, via4 and the layers below li1 are those of release 1.1, as the sign-off frozen check shows. A chip that takes release 1.2 in place of 1.1 therefore changes only the masks of li1, mcon and met1 to met4 with their vias in this block.
+Release 1.2 adds ``CONTROL`` bit 2, a one-shot CRC-16 error: written with 1, it inverts bit 10 of the CRC-16 field of the next header packet sent, and it clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). Software that writes ``CONTROL`` back from an earlier read must clear bit 2, or it arms the error again. The register map is otherwise unchanged, and with the bit never set the block behaves as release 1.1.
+
+The change rewires 15 spares of islands 25, 32, 33 and 34 (Foreshore-PXE specification, section Metal-only change of release 1.2, and run record "Metal-only change"). Its wires lie on li1 (the router's pin access), met1 to met4 and the contacts and vias between them. No cell, fill or decap cell is added, removed, moved or resized, and met5, via4 and the layers below li1 are those of release 1.1, as the sign-off frozen check shows. A chip that takes release 1.2 in place of 1.1 therefore changes only the masks of li1, mcon and met1 to met4 with their vias in this block.
 
 .. list-table:: Spares left after release 1.2
    :header-rows: 1
@@ -219,7 +225,7 @@ A metal-only change uses a spare flop in these steps:
 4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps (run record "Metal-only change").
 5. List the flop in the change's used list, and in the frozen check's exceptions as a new sink of the clock tree.
 
-A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program must mask those two bits in capture. About 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run (design review, case E4).
+A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program for release 1.2 must mask those two bits in capture. In release 2.0 the three registers are scan flops, so this mask is not needed. In release 1.2 about 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run (design review, case E4).
 
 What the timing models leave out
 --------------------------------
