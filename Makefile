@@ -36,7 +36,8 @@ early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage place-report place-eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault place-report place-eqcheck early check-floorplan \
+  check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
@@ -65,6 +66,15 @@ signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-t
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
   check-decap-fault
 	$(MAKE) netsim $(routed_netsim)
+
+# the early derate makes the macro hold checks harder only while every hold time of the
+# macro's view is negative, which sign-off's constraint check does not look at
+.PHONY: check-macro-hold check-macro-hold-fault
+check-macro-hold: $(sram_lib)
+	python3 scripts/check_macro_hold.py $(sram_lib)
+
+check-macro-hold-fault: $(sram_lib)
+	./tests/cases/macro_hold_sign/run.sh $(sram_lib) build/macro_hold_sign
 
 # the feed points of the IR check follow the routed straps
 .PHONY: check-power-sources check-power-sources-fault
