@@ -3,7 +3,7 @@ Foreshore-PXE interface
 
 Foreshore-PXE is the USB 3 protocol exerciser engine of the test instrument. It sits between a receive PHY and a transmit PHY at the link layer, answers received headers that match its rules, sends scripted packets and records what it receives. This document gives what is seen at the ports and registers. It is complete enough to verify the block from, and the reference model follows it.
 
-All core ports are synchronous to ``clk`` (80 MHz). The ring ports are synchronous to ``ring_clk`` (25 MHz), which is asynchronous to ``clk``. Rising edges and cycles of ``clk`` are numbered alike, so that edge t ends cycle t. An input present in cycle t is sampled at edge t, and a register loaded at edge t holds its new value from cycle t + 1.
+All core ports are synchronous to ``clk`` (100 MHz, 80 MHz in releases 1.0 to 1.2). The ring ports are synchronous to ``ring_clk`` (25 MHz), which is asynchronous to ``clk``. Rising edges and cycles of ``clk`` are numbered alike, so that edge t ends cycle t. An input present in cycle t is sampled at edge t, and a register loaded at edge t holds its new value from cycle t + 1.
 
 Ports
 -----
@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 12.5 ns
+     - core clock, 10 ns
    * - ``rst_n``
      - in
      - 1
