@@ -15,6 +15,7 @@ include scripts/handoff.mk
 include scripts/base_layers.mk
 include tools/eqcheck.mk
 include tools/netsim.mk
+include tools/unit_eqcheck.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
@@ -36,7 +37,8 @@ early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault place-report place-eqcheck early check-floorplan \
+CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-eqcheck descrambler-eqcheck-fault \
+  place-report place-eqcheck early check-floorplan \
   check-floorplan-fault
 
 .PHONY: ci-steps

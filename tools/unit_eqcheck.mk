@@ -1,16 +1,5 @@
-# Equivalence of the rewritten descrambler with the unit of release 1.2, and its fault case.
-#
-#   make descrambler-eqcheck         the new unit, synthesized alone, against release 1.2's unit
-#   make descrambler-eqcheck-fault   a copy of the new unit with one tap of the polynomial dropped
-#                                    must end not equivalent (eqcheck exit 1)
-#   make descrambler-timing          both units alone, built for speed: the worst path of each
-#
-# The golden is the reference (gatesyn ref) of tests/cases/descrambler_release_1_2, the unit as
-# release 1.2 has it. Each candidate is synthesized alone by tools/unit_synth.tcl with the cells and
-# register rules of synth.tcl. eqcheck refuses a path through a link and inputs in its working
-# folder, so each job runs in the real folder with copies of its inputs one level down. Only exit
-# code 0 of eqcheck passes; the fault case passes only on exit code 1.
-
+# the golden is the reference of release 1.2's unit, kept under tests/cases, and only eqcheck's
+# exit code 0 passes; the fault case passes only on exit code 1
 export PDK_ROOT ?= /opt/pdk
 
 descrambler_top := pxe_descrambler
@@ -18,7 +7,7 @@ descrambler_rtl := rtl/pxe_descrambler.sv
 descrambler_golden_rtl := tests/cases/descrambler_release_1_2/pxe_descrambler.sv
 descrambler_dir := build/descrambler_eqcheck
 descrambler_lib := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-descrambler_tools := tools/unit_synth.tcl tools/unit.sdc tools/eqcheck/unit.yaml.in tools/unit_eqcheck.mk
+descrambler_tools := tools/unit_synth.tcl constraints/unit.sdc tools/eqcheck/unit.yaml.in tools/unit_eqcheck.mk
 
 # the planted fault: the x^4 tap taken out of the feedback mask 0x39 (x^5 + x^4 + x^3 + 1)
 descrambler_tap := 16'h0039
@@ -28,7 +17,7 @@ descrambler_fault_tap := 16'h0029
 define descrambler_synth
 	rm -rf $1
 	mkdir -p $1
-	gatesyn --run-record $1/run.json tools/unit_synth.tcl $1 $(descrambler_top) tools/unit.sdc $2 > $1/synth.log 2>&1 \
+	gatesyn --run-record $1/run.json tools/unit_synth.tcl $1 $(descrambler_top) constraints/unit.sdc $2 > $1/synth.log 2>&1 \
 	    || { tail -20 $1/synth.log; exit 1; }
 	grep -h 'FLOW-040' $1/synth.log
 endef
