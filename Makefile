@@ -16,6 +16,7 @@ include scripts/base_layers.mk
 include tools/eqcheck.mk
 include tools/netsim.mk
 include tools/unit_eqcheck.mk
+include tools/rule_read.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
@@ -38,8 +39,7 @@ early: place
 
 # what every landing runs
 CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-eqcheck descrambler-eqcheck-fault \
-  place-report place-eqcheck early check-floorplan \
-  check-floorplan-fault
+  rule-read-cycle rule-read-cycle-fault place-report place-eqcheck early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
