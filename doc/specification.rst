@@ -263,6 +263,24 @@ Each synchronizer has two flops. The reset rules of the handshake are these:
 
 A 48-bit rule spans two ring words, so rule writes go to staging registers and take effect together on a write of ``RULE_COMMIT``. Value, mask and enable are written at the commit edge, and the reply kind and template address one edge later. A header whose match vector is formed from the old value and mask is then answered with the old action, and the next header uses the new rule whole.
 
+Every access takes the same steps in ``pxe_regs``, whatever its command and address. The edge after the synchronized request rises takes the request fields, and a decode, a settle and a select cycle follow before the access's cycle A, at whose end ``acknowledge`` rises and a read loads ``response_data``. Rule and staging words are read through the matcher within those cycles, with no stage of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Rule readback
+   * - end of the decode cycle
+     - one flag for each word of every rule and of the staging, decoded in the matcher from the address bits [8:0], which reach it with no logic in front of them
+   * - end of the settle cycle
+     - each of three groups of sources (rules 0 to 6, 7 to 13, and 14 to 19 with the staging) selects its word by an AND-OR of the flags into flops of its own, beside its rules
+   * - end of the select cycle
+     - the registers unit takes the OR of the three group words, across the die
+   * - end of cycle A
+     - ``response_data`` takes the word
+
+The matcher selects nothing for other addresses, and the registers unit uses the word only for rule and staging addresses.
+
 Clocks
 ------
 
@@ -1001,5 +1019,7 @@ The testbench prints two figures, which the locked limits hold:
    * - ``FIGURE payload_cycles N``
      - at a pacing of 32, the symbol slots from the first to the last symbol of a transmitted 1,024-byte payload, both included, divided by eight
      - 128
+
+A directed test of the register unit with the matchers (``make rule-read-cycle``) raises each request between two core edges and checks that every access, rule and staging reads and writes among them, is acknowledged at the seventh edge with ``response_data`` changing at that edge and not before. It commits all 20 rules, reads each back right after its commit, and reads every word of every rule and of the staging between reads of other sources. Its fault cases make rule accesses one cycle longer, or take the rule word one edge late, and the test must fail on each.
 
 The workload run is also simulated on the IHP reference netlist and on the routed sky130 netlist, both without delays and from the same stimulus, so the crossings resolve alike. Their traces of valid transmit words and of capture writes must be identical. Results are given in the run record.
