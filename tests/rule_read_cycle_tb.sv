@@ -167,8 +167,8 @@ module pxe_rule_read_cycle_tb;
     endcase
   endfunction
 
-  // one access, raised between edges; the answer must come at edge ACCESS_EDGES, with
-  // response_data held until that edge
+  // one access, raised at the falling edge where the last one closed; the answer must come
+  // at edge ACCESS_EDGES, with response_data held until that edge
   int          failures = 0;
   int          accesses = 0;
   logic [31:0] last_response = 32'h0;
@@ -179,7 +179,6 @@ module pxe_rule_read_cycle_tb;
     longint cycles;
     logic   early;
 
-    @(negedge clk);
     request_write = write;
     request_address = address;
     request_data = data;
