@@ -177,3 +177,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`014-rule-readback`, before and after
+     - b99e216 and a9e4cd0, core clock at 10 ns
+     - synthesis
+     - estimate -1.540 and -1.811 (other units)
+     - -80.55 and -89.11
+     -
+     -
+     -
+     - 242,854 and 247,486
