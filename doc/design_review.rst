@@ -623,3 +623,48 @@ Release 1.2 was read as landed, and its bench was run by the sign-off command's 
      - Each ring period moves by 0.25 ns and turns 0.15 ns before a core edge, so the crossings sweep the whole core cycle at any core period, and each run prints its crossings in tenths of the core period.
      - every bench run, the reset runs among them, at 10 and 12.5 ns
      - fixed: every run sees all ten phase bins at both periods (run record "Bench across clock ratios")
+
+Review of the 100 MHz plan
+--------------------------
+
+The bench of release 1.2 was run once as it is now locked, by the sign-off command's lock, design and bench checks with the core clock at 10 ns, and the plan of the 100 MHz grade was read against the requirements and the released design by reading only. No serious fault was found. The cases below are where the plan was incomplete or a margin is thin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - The locked workload arms the CRC-16 error exactly four times at 10 and 12.5 ns, the least that its own guard accepts, and at 9.9, 10.05, 11 and 12.4 ns that guard fails while every function check passes. A ring access that took one cycle more would fail the guard before the model comparison names the change.
+     - minor
+     - None in the locked bench. The RTL of the grade keeps the cycles of every ring access at the ports, so the workload runs as before, and a failed guard is a change of function found at its cause.
+     - the locked bench at 10 ns in every run of the grade (CI, step bench)
+     - passes: 12 runs, reply 12 cycles, payload 128 (run record "First placements at 10 ns")
+   * - T2
+     - The plan put the descrambler's LFSR advance at about 6 levels, but the SKP and COM decode, the count of advancing symbols of each lane (full adders in the released layouts) and the 9:1 selection of the advanced state lie on the same path and add about 6 more.
+     - minor
+     - The whole path is budgeted: the advance as parity trees of the state, the count as a parallel prefix of the lane flags and the selection one-hot. The unit keeps its registers and is proved equal to release 1.2's unit.
+     - placed timing at ss of the first 10 ns netlists; ``make descrambler-eqcheck`` and its fault case (CI)
+     - the full adders left the path and the unit is proved equal; the descrambler is still the worst placed path, at -0.016 ns (run record "First placements at 10 ns")
+   * - T3
+     - The interface gives every register access the same number of core cycles whatever its address. A register stage on the rule readback alone would make rule reads one cycle longer, and the bench checks the access cycle with ``TX_SEQUENCE`` reads only, so it would not see it.
+     - minor
+     - No access's cycle moves. The readback is spread over the decode, settle and select cycles that every access already spends.
+     - ``make rule-read-cycle``, a directed test of the cycle of rule and staging reads, and its two planted one-cycle delays (CI); the locked bench
+     - passes, every access acknowledged at edge 7, and both planted delays caught (run record "Rule readback at 10 ns")
+   * - T4
+     - The floorplan script sized the core from the netlist's area, so a larger 10 ns netlist would move the outline that the chip has placed. At 10 ns the trigger ports keep about 2 ns for buffer and wire, while the specification said they had several nanoseconds to spare, and the configurations held the functional scan-port budgets at half the old period.
+     - minor
+     - The floorplan takes release 1.2's die, core, pins and macro placement. The specification's trigger margin and the scan-port budgets (5.0 ns on ``clk``) are corrected.
+     - floorplan check, items outline_released, pins_released and macros_released, with its fault case (CI); ``make compare-abstract`` against release 1.2's LEF once the grade's LEF is built; sign-off slack at the ports
+     - floorplan check passes 24 items on placement C at 46.17%; the grade's LEF and the routed port slack are open
+   * - T5
+     - The documents gave pacing for 80 MHz: N = 25 matches the 5 Gb/s line at 12.5 ns but sends 625 MB/s into a 500 MB/s line at 10 ns. The plan placed the clock taps from the region table of the first three-row plan.
+     - minor
+     - The integration notes give N = 20 at 100 MHz, with the reset value 32 unchanged. The clock taps are placed from the specification's region table of the released outline.
+     - integration notes; clock report by region
+     - pacing corrected in the notes and the specification; the designed clock tree is open

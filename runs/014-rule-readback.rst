@@ -18,7 +18,7 @@ Every access spends a decode, a settle and a select cycle in the registers unit 
 Synthesis at 10 ns
 ------------------
 
-Both netlists are from ``make synth``, at commit b99e216 (release 1.2's RTL) and at commit a9e4cd0. Paths were timed on the written netlists with the constraints and the synthesis aim of 1.3 ns of setup uncertainty. Wires are estimated by fan-out alone, so the crossings of the die are not in these figures.
+Both netlists are from ``make synth``, at commit b99e216 (release 1.2's RTL) and at commit 986b775. Paths were timed on the written netlists with the constraints and the synthesis aim of 1.3 ns of setup uncertainty. Wires are estimated by fan-out alone, so the crossings of the die are not in these figures.
 
 .. list-table::
    :header-rows: 1

@@ -178,7 +178,7 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0 (deck)
      - 375,793
    * - :doc:`014-rule-readback`, before and after
-     - b99e216 and a9e4cd0, core clock at 10 ns
+     - b99e216 and 986b775, core clock at 10 ns
      - synthesis
      - estimate -1.540 and -1.811 (other units)
      - -80.55 and -89.11
@@ -186,3 +186,30 @@ Each run that decided something has a record beside this table. Figures come fro
      -
      -
      - 242,854 and 247,486
+   * - :doc:`015-first-10ns-placement`, A, release 1.2's function at 10 ns
+     - b99e216
+     - global placement
+     - +0.304
+     - 0
+     - 0.146
+     - not routed
+     -
+     - 316,268 placed
+   * - :doc:`015-first-10ns-placement`, B, new descrambler
+     - f30de71
+     - global placement
+     - +0.802
+     - 0
+     - 0.144
+     - not routed
+     -
+     - 319,881 placed
+   * - :doc:`015-first-10ns-placement`, C, new descrambler and rule readback
+     - 75f6e51
+     - global placement
+     - -0.016
+     - -0.021
+     - 0.141
+     - not routed
+     -
+     - 327,817 placed
