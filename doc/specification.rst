@@ -449,7 +449,7 @@ The SRAM macros have a typical view only. Their delays, setup times and hold tim
      - 1.155
      - 0.544 (0.637 x 0.855)
 
-The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's checks are scaled with ``set_timing_derate -cell_check``, the setup times by the late factor and the hold times by the early factor (``-cell_check -early``). Each is the direction that makes its check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, so the early factor brings them closer to zero, and data must stay at a macro pin up to 26 ps longer after the clock at ff (0.056 ns times 1 - 0.544) and 8 ps longer at ss and tt (0.056 ns times 1 - 0.855). Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by those amounts. Every figure that rests on these factors is an estimate.
+The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's checks are scaled with ``set_timing_derate -cell_check``, the setup times by the late factor and the hold times by the early factor (``-cell_check -early``). Each is the direction that makes its check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, so the early factor brings them closer to zero, and data must stay at a macro pin up to 26 ps longer after the clock at ff (0.056 ns times 1 - 0.544) and 8 ps longer at ss and tt (0.056 ns times 1 - 0.855). Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by those amounts. The sign-off command's constraint check takes any early check factor below 1 as easing the check, which holds only for positive hold times, so its two items on this derate stand in tb/pending as tool rows. ``make check-macro-hold`` reads the macro's view and fails if any hold time is above zero, and its fault case makes one positive. Every figure that rests on these factors is an estimate.
 
 Resets
 ------
