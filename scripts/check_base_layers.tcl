@@ -29,6 +29,10 @@ set decap_capacitance {
 }
 set room_bin 50.0
 set room_share 0.5
+set clock_ports {clk ring_clk}
+# a region may fall this fraction short of its share, because the repair after the decap step
+# adds and moves cells and so shifts the shares a little
+set region_tolerance 0.02
 
 # spares that an engineering change has put to use, one instance name a line, are left out of
 # the tie and load rules
@@ -850,8 +854,19 @@ proc add_to_bins {bins_name box grid {whole 0}} {
   }
 }
 
+# the region of a point: the first box that holds it, else the rest of the core
+proc region_of {regions x y} {
+  foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return rest
+}
+
 proc check_decap {} {
-  global decap_capacitance room_bin room_share
+  global decap_capacitance room_bin room_share clock_ports region_tolerance
   set block [read_layout]
   set core [$block getCoreArea]
   set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
@@ -864,8 +879,11 @@ proc check_decap {} {
     error "no decap_budget in $settings"
   }
   set budget $flow::decap_budget
+  if {![info exists flow::decap_clock_share] || ![string is double -strict $flow::decap_clock_share]} {
+    error "no decap_clock_share in $settings"
+  }
 
-  # fence boxes as the placement stage anchors them, then the readback channels
+  # fence boxes as the placement stage anchors them; the rest of the core is a region of its own
   set rows [macro_rows $block]
   set band_y0 [microns [[[lindex [dict get $rows south] 0] getBBox] yMax]]
   set band_y1 [microns [[[lindex [dict get $rows north] 0] getBBox] yMin]]
@@ -888,10 +906,87 @@ proc check_decap {} {
     }
     lappend regions $name $box
   }
-  foreach part [core_parts $block] {
-    if {[lindex $part 0] in {"south channel" "north channel"}} {
-      lappend regions [lindex $part 0] [lrange $part 1 4]
+  foreach {name box} $regions {
+    puts [format "box %s %.3f %.3f %.3f %.3f" $name {*}$box]
+  }
+
+  # clock drivers, traced from the clock ports through buffers, inverters and clock gates
+  set nets {}
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "no net on the clock port $port"
     }
+    lappend nets [$bterm getNet]
+  }
+  set drivers [dict create]
+  set clock_pins 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $drivers [$inst getName]]} {
+          continue
+        }
+        set inputs 0
+        set output ""
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} {
+            incr inputs
+          } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            set output $pin
+          }
+        }
+        if {[[$inst getMaster] isBlock] || $output eq "" || ($inputs != 1 && [$inst findITerm GCLK] eq "NULL")} {
+          continue
+        }
+        set loads 0
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [kind [[$load getInst] getMaster]] ne "diode"} {
+            incr loads
+          }
+        }
+        dict set drivers [$inst getName] [list $loads [region_of $regions {*}[cell_centre $inst]]]
+        incr clock_pins $loads
+        lappend next [$output getNet]
+      }
+    }
+    set nets $next
+  }
+  if {$clock_pins == 0} {
+    error "no clock pin is reached from [join $clock_ports {, }]"
+  }
+
+  # shares in fF: the clock share by the clock pins of the drivers in a region, the logic share
+  # by the region's area of logic cells, which are the standard cells but clock drivers, spares
+  # and physical cells
+  set clock_budget [expr {1000.0 * $budget * $flow::decap_clock_share}]
+  set logic_budget [expr {1000.0 * $budget - $clock_budget}]
+  set names [concat [dict keys $regions] rest]
+  foreach name $names {
+    dict set clock_part $name 0.0
+    dict set logic_area $name 0.0
+  }
+  dict for {name driver} $drivers {
+    lassign $driver loads where
+    dict set clock_part $where [expr {[dict get $clock_part $where] + $clock_budget * $loads / $clock_pins}]
+  }
+  set logic_total 0.0
+  foreach inst [$block getInsts] {
+    if {[kind [$inst getMaster]] ne "logic" || [string match spare_* [$inst getName]]
+        || [dict exists $drivers [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set where [region_of $regions {*}[cell_centre $inst]]
+    dict set logic_area $where [expr {[dict get $logic_area $where] + $area}]
+    set logic_total [expr {$logic_total + $area}]
+  }
+  foreach name $names {
+    dict set logic_part $name [expr {$logic_budget * [dict get $logic_area $name] / $logic_total}]
+    dict set share $name [expr {[dict get $clock_part $name] + [dict get $logic_part $name]}]
   }
 
   # decaps by region
@@ -920,27 +1015,19 @@ proc check_decap {} {
       lappend unknown $master
       continue
     }
-    lassign [cell_centre $inst] x y
-    set where rest
-    foreach {name box} $regions {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set where $name
-        break
-      }
-    }
+    set where [region_of $regions {*}[cell_centre $inst]]
     dict incr counts "$where $master"
     dict incr counts "total $master"
   }
 
   # capacitance summed in tenths of a femtofarad, so that the total compares exactly
   set masters [dict keys $decap_capacitance]
-  set header [format "%-14s %7s %10s %10s" region decaps um2 pF]
+  set header [format "%-10s %9s %9s %9s %7s %10s %10s" region clock_pF logic_pF share_pF decaps um2 pF]
   foreach master $masters {
     append header [format " %9s" [string map {sky130_fd_sc_hd__ {}} $master]]
   }
   puts $header
-  foreach name [concat [dict keys $regions] rest total] {
+  foreach name [concat $names total] {
     set cells 0
     set area 0.0
     set tenths 0
@@ -953,12 +1040,28 @@ proc check_decap {} {
       incr tenths [expr {$count * round(10 * [dict get $decap_capacitance $master])}]
       append columns [format " %9d" $count]
     }
-    puts [format "%-14s %7d %10.0f %10.3f%s" $name $cells $area [expr {$tenths / 10000.0}] $columns]
+    if {$name eq "total"} {
+      set parts [list [expr {$clock_budget / 1000.0}] [expr {$logic_budget / 1000.0}] $budget]
+    } else {
+      set parts [list [expr {[dict get $clock_part $name] / 1000.0}] [expr {[dict get $logic_part $name] / 1000.0}] \
+        [expr {[dict get $share $name] / 1000.0}]]
+      dict set placed $name [expr {$tenths / 10.0}]
+    }
+    puts [format "%-10s %9.1f %9.1f %9.1f %7d %10.0f %10.3f%s" $name {*}$parts $cells $area [expr {$tenths / 10000.0}] $columns]
   }
   set total $tenths
   verdict [expr {[llength $unknown] == 0 && $total >= round($budget * 10000)}] budget \
     [listed [format "%.4f pF placed, budget %s pF" [expr {$total / 10000.0}] $budget] \
       [lmap master [lsort -unique $unknown] {format "no capacitance for %s" $master}]]
+
+  # each region against its share; a region may hold more, from a neighbour that was short
+  foreach name $names {
+    set needed [expr {(1.0 - $region_tolerance) * [dict get $share $name]}]
+    verdict [expr {[dict get $placed $name] >= $needed}] $name \
+      [format "%.1f pF placed, share %.1f pF (clock %.1f, logic %.1f), at least %.1f pF" \
+        [expr {[dict get $placed $name] / 1000.0}] [expr {[dict get $share $name] / 1000.0}] \
+        [expr {[dict get $clock_part $name] / 1000.0}] [expr {[dict get $logic_part $name] / 1000.0}] [expr {$needed / 1000.0}]]
+  }
 
   # legal row sites inside the core, clear of the macros
   set row_index [dict create]
