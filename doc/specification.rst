@@ -727,7 +727,7 @@ The base layers carry spare gates and flops, so that a logic fix found after the
 
 The mix has no NOR2 of its own, because an AOI21 with A1 on the tie cell's HI output is one, and the island count that the reach needs leaves room for eight types within the spare count. The drive of 2 (4 for the buffer) lets a spare drive a few loads across its reach without a second buffer. A hold fix of more than one buffer's delay chains the island's ``buf``, ``mux2`` and ``xor2`` (each with its other inputs tied), since the mix holds no delay cell. The flop is a plain flop with reset, like the registers it stands beside, and not a scan flop: a metal-only change cannot stitch a new scan chain, so a bit added from a spare flop stays out of scan, and the integration notes say so.
 
-The spare count is held to 2% of the synthesized cells, at most 431 gates and flops for the 21,552 cells of synthesis, with the tie cells counted apart. The layout holds 428 spares in 51 islands. The reach sets the number of islands, and what the 2% leaves over goes to the density of the logic. The islands are laid out for a reach of 245 um, which leaves 5 um for the moves of legalization and repair:
+The spare count is held to 2% of the synthesized standard cells, with the tie cells counted apart, and within 400 to 450. The synthesis at 10 ns gives 21,626 cells, eight of them the macros, which is 74 more than at 80 MHz. Its 2% are therefore 432 gates and flops, one more than the 431 of release 1.1. The layout holds 428 spares in 51 islands, as release 1.1 did, since the lattice is that of the same outline and a fifth island with a second set would make 433 (run record "Base layers at 10 ns"). The reach sets the number of islands, and what the 2% leaves over goes to the density of the logic. The islands are laid out for a reach of 245 um, which leaves 5 um for the moves of legalization and repair:
 
 - The band between the macro rows, 901.36 um tall, has five rows of islands 225.34 um apart, the outer rows at the band's edges. Alternate rows are offset by half a pitch. Between two rows the farthest point lies (pitch / 2 + spacing) / 2 from an island, so the pitch is 493.27 um, six intervals from the core's west edge to its east edge.
 - Each readback channel has a row of islands along its middle, at the pitch that reaches the macros' port B pins on the far side of the channel, 433.6 um, with an island at the centre, where the clock and reset pins stand. The channels hold the repeaters of the readback buses, which run along the core edge between the macros' port B pins and the registers unit, and a hold or slew fix there needs a buffer within reach.
@@ -744,13 +744,24 @@ A check of the project's own reads the routed DEF and the routed netlist. It che
 Decoupling
 ----------
 
-The cells draw the charge of each clock edge from the capacitance between the supply rails near them. Inside the block the grid refills that capacitance quickly: the static drop of 5.52 mV at 56.9 mA (release 1.0) is a grid of about 0.1 ohm, which with a nanofarad gives a time constant of about 0.1 ns. The chip's supply beyond the outline, with its pads and package, has inductance that cannot follow a clock edge, and the block does not know it. Decap cells are therefore placed to hold the droop of one cycle within a target as if all the charge of a cycle came from the capacitance on the block, which makes the budget an upper bound.
+The cells draw the charge of each clock edge from the capacitance between the supply rails near them. Inside the block the grid refills that capacitance quickly. The static drop of 5.52 mV at 56.9 mA (release 1.0) is a grid of about 0.1 ohm, which with a nanofarad gives a time constant of about 0.1 ns. The chip's supply beyond the outline, with its pads and package, has inductance that cannot follow a clock edge, and the block does not know it. Decap cells are therefore placed to hold the droop of one cycle within a target as if all the charge of a cycle came from the capacitance on the block, which makes the budget an upper bound.
 
-The sign-off power of the sustained workload is 102.50 mW, of which the macros take 83.49 mW (run record "Release 1.0"). The cells and the clock tree take 19.01 mW at 1.8 V and 80 MHz, which is a switched capacitance of 73.3 pF a cycle (P / V\ :sup:`2` f), or 132 pC. The clock tree takes 9.49 mW of it and the registers and logic 9.52 mW.
+Budget
+^^^^^^
 
-The supply at the cells must not fall below the 1.60 V at which the slow corner is signed off, 11% under the nominal 1.80 V. Static IR drop may take 3% of that, and the supply regulation and the chip's grid up to the outline about 3%. The droop target of one cycle is therefore 5% of the supply, 90 mV. When the switched capacitance C\ :sub:`sw` is charged from the on-die capacitance C\ :sub:`die`, the rail falls by V C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`die`), so a droop of 5% needs C\ :sub:`die` of 19 C\ :sub:`sw`, 1,393 pF.
+The sign-off power of the sustained workload at 80 MHz is 102.50 mW, of which the macros take 83.49 mW (run record "Release 1.0"). The cells and the clock tree take 19.01 mW at 1.8 V, which is a switched capacitance C\ :sub:`sw` of 73.3 pF a cycle (P / V\ :sup:`2` f), or 132 pC. The clock tree takes 9.49 mW of it and the registers and logic 9.52 mW.
 
-The cells' own capacitance between the rails comes mainly from the nets that do not switch in a cycle: a net held high couples its capacitance between the rails through its driver's on transistor, and a net held low adds nothing. The sign-off extraction of release 1.0 gives 434.5 pF of wire capacitance at the typical corner. Half of the non-switching share, 0.5 x (434.5 - 73.3) = 181 pF, is counted as the cells' own. Pin capacitance and the wells are left out, which keeps the budget on the safe side. The decap cells must then add 1,212 pF.
+The charge of a cycle depends on the nets that switch in it and not on the length of the cycle. The sustained workload makes the same transitions cycle for cycle at 10 ns as at 12.5 ns, so at 100 MHz the cells still draw about 132 pC a cycle, while the power rises with the frequency to about 23.8 mW and the mean supply current from 10.6 to 13.2 mA. The grid inside the outline still refills the on-die capacitance in about 0.1 ns, a hundredth of the shorter cycle, and the supply beyond the outline follows a 10 ns cycle no better than a 12.5 ns one. The droop of one cycle is therefore still the charge of one cycle shared with the capacitance on the block, and the shorter cycle leaves the budget as it was.
+
+The 10 ns grade has no sign-off power of its own yet. Its netlist has 21,618 standard cells against 21,544 at 80 MHz, and its repair and clock tree differ, so its switched capacitance is not known. The budget is therefore derived with the 80 MHz figures, and the 73.3 pF, 23.8 mW and 13.2 mA of the grade are estimates until its sign-off power run gives them.
+
+The supply at the cells must not fall below the 1.60 V at which the slow corner is signed off, 11% under the nominal 1.80 V. Static IR drop may take 3% of that, and the supply regulation and the chip's grid up to the outline about 3%. The droop target of one cycle is therefore 5% of the supply, 90 mV. When C\ :sub:`sw` is charged from the on-die capacitance C\ :sub:`die`, the rail falls by V C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`die`), so a droop of 5% needs C\ :sub:`die` of 19 C\ :sub:`sw`, 1,393 pF.
+
+The cells' own capacitance between the rails comes mainly from the nets that do not switch in a cycle. A net held high couples its capacitance between the rails through its driver's on transistor, and a net held low adds nothing. The sign-off extraction of release 1.0 gives a wire capacitance C\ :sub:`wire` of 434.5 pF at the typical corner, and half of the non-switching share, 0.5 x (434.5 - 73.3) = 181 pF, is counted as the cells' own. Pin capacitance and the wells are left out, which keeps the budget on the safe side. The decap cells must then add
+
+   C\ :sub:`decap` = 19 C\ :sub:`sw` - 0.5 (C\ :sub:`wire` - C\ :sub:`sw`) = 19.5 C\ :sub:`sw` - 0.5 C\ :sub:`wire` = 1,212 pF.
+
+Each picofarad that the grade's own power adds to the switched capacitance raises the budget by 19.5 pF.
 
 .. list-table:: Decap cells, capacitance between the rails at tt_025C_1v80 and 1.8 V
    :header-rows: 1
@@ -786,19 +797,79 @@ The cells' own capacitance between the rails comes mainly from the nets that do 
      - 6.8
      - 1.81
 
-Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,212 pF would take 23,400 decap_12 cells, or 352,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout holds about 37,000 decap cells in about 380,000 um2.
+Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,212 pF would take 23,400 decap_12 cells, or 352,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout of the 10 ns grade holds 36,570 decap cells in 378,972 um2 (run record "Base layers at 10 ns").
 
-The budget is placed before detailed routing, after the clock tree and the repair at global routing, in the order of the charge drawn:
+Shares by region
+^^^^^^^^^^^^^^^^
 
-- The clock tree's share, 49.9% or 605 pF, goes beside the cells that drive clock nets (the tree's buffers and inverters and the clock gates, found by tracing from the clock ports), each taking a part in proportion to the clock pins that it drives, in free sites within 20 um and three rows of it, nearest first.
-- The logic's share, 607 pF, goes into bins of 50 x 50 um in the order of their logic cell density, each bin taking a part in proportion to its logic cell area, so the receive and matcher logic in the west comes first.
-- What the first two could not place goes where bins have room, in the same order, until the total reaches the budget.
+The budget is shared out where the charge is drawn. The clock tree's share is 49.9% (its 9.49 of the 19.01 mW), or 604.8 pF, and it is divided among the cells that drive clock nets in proportion to the clock pins that each drives. These are the tree's buffers and inverters and the clock gates, found by tracing from ``clk`` and ``ring_clk``. The logic's share of 607.2 pF is divided in proportion to the area of the logic cells, which are the standard cells other than clock drivers, spares, taps, fill, decap cells and antenna diodes. A region's share is the clock share of the drivers whose centre lies in it and the logic share of the logic cells whose centre lies in it. The regions are those of section Regions, with the boxes that placement fences, and the rest of the core, which holds the readback channels, the gaps between the macros and the part of the band outside the fences. Both parts follow the layout, so the rule holds for another netlist or clock tree without a change, and the table gives the shares of the 10 ns grade's layout.
 
-Decap cells never take more than half of a bin's free row area, so that every register region keeps room beside it for the buffers of a later ECO, and fill after routing takes the rest as before. Where a bin is full, its share goes to the bins after it, so a dense region can end below its share and the total still meets the budget.
+.. list-table:: Decap shares and placed capacitance (run record "Base layers at 10 ns", from the decap check on the routed DEF)
+   :header-rows: 1
 
-Decap cells have only supply pins, so they stay out of the logical netlists (the routed netlist for simulation and equivalence, and the hand-off netlist), like fill and taps. The layout database, the GDS and the sign-off LVS hold them. A check of the project's own reports the capacitance placed by region against each region's share, and fails when the total falls short of the budget, when a decap cell is off a row site or in the netlist with a signal, or when a bin holds more than half of its free area in decap cells. It fails on a layout with decap cells removed.
+   * - Region
+     - Clock (pF)
+     - Logic (pF)
+     - Share (pF)
+     - Placed (pF)
+   * - Receive
+     - 350.0
+     - 353.9
+     - 703.9
+     - 704.0
+   * - Capture
+     - 104.3
+     - 77.6
+     - 181.9
+     - 181.9
+   * - Registers
+     - 53.3
+     - 50.0
+     - 103.3
+     - 103.3
+   * - Ring
+     - 12.1
+     - 11.3
+     - 23.4
+     - 23.4
+   * - Transmit
+     - 57.0
+     - 73.0
+     - 130.0
+     - 130.0
+   * - Sequencer
+     - 24.1
+     - 26.3
+     - 50.4
+     - 50.4
+   * - Rest of the core
+     - 4.0
+     - 15.1
+     - 19.1
+     - 19.0
+   * - Total
+     - 604.8
+     - 607.2
+     - 1,212.0
+     - 1,212.0
 
-The macros take 83.49 mW in the sign-off power, about 10.4 mW each or 40 pF a cycle, through their own met4 rings from the met5 straps and not through the cells' rails. Their own capacitance is not given in their views, so no decap budget is set for them, and the droop inside a macro is not estimated.
+Placement
+^^^^^^^^^
+
+The decap cells are placed before detailed routing, after the clock tree and the repair at global routing. A decap cell belongs to the region that holds its centre, and a region's cells are placed wholly inside its box. The shares are placed in this order:
+
+- Each clock driver, most clock pins first, takes its part of the clock share in free sites within 20 um and three rows of it, nearest first, inside its own region.
+- Bins of 50 x 50 um are taken in the order of their logic cell density. For each region that a bin covers, the bin takes the logic share of the logic cells that it holds there, inside that region.
+- Each region then makes up what its drivers and bins could not take in its own bins with room, densest first, until it holds its share. The last cell may pass the share by up to 6.8 fF.
+- A region that is still short is reported by the placement step with the capacitance it holds, its share and how many of its bins are at the half-area limit. Its shortfall goes to the nearest bins outside it that have room. The met4 and met5 straps, 27.2 um apart, join these to the region's rails, so the capacitance still serves the region within a small part of a cycle, but the region counts as short.
+
+Decap cells never take more than half of a bin's free row area, so that every region keeps room beside its registers for the buffers of a later ECO, and fill after routing takes the rest. In the layout of the 10 ns grade every region holds its share inside its own box, and no shortfall goes to a neighbour.
+
+Decap cells have only supply pins, so they stay out of the logical netlists (the routed netlist for simulation and equivalence, and the hand-off netlist), like fill and taps. The layout database, the GDS and the sign-off LVS hold them.
+
+A check of the project's own reads the routed DEF and netlist, computes the shares again from the layout by the rules above, and reports each region's placed capacitance against its share. It fails when the total falls short of the budget, when a region holds less than 98% of its share, when a decap cell is off a row site or in the netlist with a signal, or when a bin holds more than half of its free area in decap cells. The 2% allow for the repair after the decap step, which adds and moves cells and with them the shares. A region may hold more than its share, since a neighbour's shortfall can land in it. A region that stays short for a stated reason is listed among the project's pending items as ``decap-NAME`` with its figure and reason, and the check then reports it as open. The check fails on a layout with half of its decap cells removed, one moved off its site, a square filled with decap cells and one connected in the netlist, and on one whose ring region has lost its decap cells to the sequencer region while the total still meets the budget.
+
+The macros take 83.49 mW in the sign-off power at 80 MHz, about 10.4 mW each or 40 pF a cycle, through their own met4 rings from the met5 straps and not through the cells' rails. Their own capacitance is not given in their views, so no decap budget is set for them, and the droop inside a macro is not estimated.
 
 Metal-only change of release 1.2
 --------------------------------
