@@ -213,3 +213,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - not routed
      -
      - 327,817 placed
+   * - :doc:`016-base-layers-10ns`
+     - f681435, checks at 687c4d9
+     - finishing stage, no sign-off; spare and decap checks and their fault cases pass
+     - +0.062 (finishing stage)
+     - 0
+     - 0.127
+     - 0 (2 gcell edges over the adjusted capacity)
+     - 0 (router)
+     - 361,820
