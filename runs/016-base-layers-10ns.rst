@@ -1,7 +1,7 @@
 Base layers at 10 ns
 ====================
 
-The spare islands and the decap cells of release 1.1 were placed again on the netlist of the 10 ns synthesis, on release 1.2's outline, and the decap placement and its check were changed to hold each region to its share (review case Q3). The layout is that of commit 5ddf6d6, built by ``make finish`` at the default of four threads from synthesis on. The checks were run at commit a3c7d26, whose scripts read the same layout. No sign-off run was made.
+The spare islands and the decap cells of release 1.1 were placed again on the netlist of the 10 ns synthesis, on release 1.2's outline, and the decap placement and its check were changed to hold each region to its share (review case Q3). The layout was built by ``make finish`` at the default of four threads from synthesis on, from the RTL of commit b99e216 (release 1.2's function at 10 ns, before the descrambler and rule readback changes) with the decap step of commit f681435. The checks were run with the scripts of commit 687c4d9 on the same layout. No sign-off run was made.
 
 Spare islands
 -------------
