@@ -2,6 +2,8 @@ include scripts/sram_views.mk
 
 NETSIM_THREADS ?= 4
 NETSIM_SEED ?= 1
+# the core period of the configuration, as the sign-off bench runs it
+NETSIM_PERIOD_NS ?= 10
 NETSIM_IHP_NETLIST ?= build/synth_ihp/pxe.v
 NETSIM_SKY130_NETLIST ?= build/synth/pxe.v
 NETSIM_XCHECK_NETLIST ?= build/synth/pxe.v
@@ -38,7 +40,7 @@ define netsim_workload
 	mkdir -p $(dir $3)
 	@test -n "$(NETSIM_BENCH)" || { echo "no testbench files in tb/bench.f"; exit 1; }
 	@start=$$(date +%s); \
-	$(poppy_sim) --top pxe_tb $(NETSIM_BENCH) $1 $2 +test=workload +trace +seed=$(NETSIM_SEED) > $3 2>&1; \
+	$(poppy_sim) --top pxe_tb $(NETSIM_BENCH) $1 $2 +test=workload +trace +seed=$(NETSIM_SEED) +period_ns=$(NETSIM_PERIOD_NS) > $3 2>&1; \
 	status=$$?; \
 	echo "$3: $1, exit $$status, $$(grep -c '^TRACE' $3) trace lines, $$(( $$(date +%s) - start )) s"
 endef
@@ -85,7 +87,7 @@ netsim-hold-fault:
 	for fault in late early; do \
 	  tests/cases/send_hold_edge/plant.sh $$fault $(netsim)/hold/$$fault || exit 1; \
 	  sed -e 's|^rtl/\(sky130/\)\{0,1\}|$(netsim)/hold/'$$fault'/|' tb/bench.f > $(netsim)/hold/$$fault/bench.f; \
-	  if $(poppy_sim) --top pxe_tb -f $(netsim)/hold/$$fault/bench.f +test=replies \
+	  if $(poppy_sim) --top pxe_tb -f $(netsim)/hold/$$fault/bench.f +test=replies +period_ns=$(NETSIM_PERIOD_NS) \
 	      > $(netsim)/hold/$$fault/replies.log 2>&1; then \
 	    echo "hold fault case $$fault: not caught"; exit 1; fi; \
 	  grep -m1 'BENCH FAIL.* F + [12] ' $(netsim)/hold/$$fault/replies.log \
