@@ -2,7 +2,7 @@
 
 module pxe_xcheck_tb;
 
-  localparam realtime CLK_PERIOD = 12.5;
+  localparam realtime CLK_PERIOD = 10.0;
   localparam realtime RING_PERIOD = 40.0;
 
   localparam logic [3:0] WRITE = 4'd1;
