@@ -222,3 +222,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0 (2 gcell edges over the adjusted capacity)
      - 0 (router)
      - 361,820
+   * - :doc:`017-first-full-pass-10ns`
+     - 5244683
+     - whole sign-off, every check passed but stale pending rows; sdc open on the tool rows
+     - +0.480
+     - 0
+     - 0.117
+     - 0
+     - 0 (deck)
+     - 388,181
