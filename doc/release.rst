@@ -1,7 +1,7 @@
 Foreshore-PXE releases
 ======================
 
-Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. A release is the commit that added its section here, and every release stays buildable from its commit with ``make signoff`` and ``make handoff``. Later commits that change no design file leave the figures as they are.
+Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its IHP SG13G2 reference netlist. A release is the commit that added its section here, and every release stays buildable from its commit with ``make signoff`` and ``make handoff`` (section Rebuilding a release). Later commits that change no design file leave the figures as they are.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,20 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - 7c847a0
      - 99f0d4f
      - ``signoff run --release`` at ea67c8b, SIGNOFF PASS, 30 checks (run record "Release 1.0")
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its own commit, whose Makefile, configurations and scripts it holds, with the locked limits of that release in the folder beside the checkout:
+
+.. code-block:: text
+
+   git worktree add build/release-1.2/main c66603d
+   cd build/release-1.2/main && make signoff
+
+Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
+
+Release 2.0, the 100 MHz grade, is being closed at the head of the repository. It is not released, and the README gives its state.
 
 Release 1.2
 -----------

@@ -231,3 +231,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 388,181
+   * - :doc:`018-release-1-2-rebuilt`
+     - c66603d, in a worktree
+     - ``make signoff``, SIGNOFF PASS for pxe (31) and pxe-eco (32)
+     - +1.695
+     - 0
+     - 0.113
+     - 0
+     - 0 (deck)
+     - 375,793
