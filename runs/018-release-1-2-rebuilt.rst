@@ -14,4 +14,4 @@ Once releases 1.1 and 1.2 had left the head of the repository, release 1.2 was r
 
 ``make`` exited 0 after 1 hour 51 minutes (04:18 to 06:09), beside other runs. Every own script and every fault case passed. The routed DEFs of both layouts and the changed netlist are byte for byte those of the clean rebuild of the bench job, and the LEF built from the changed layout equals views/release-1.2/pxe.lef. The figures are those of the release: setup +1.695 ns at ss, hold +0.113 ns at ff, 101.66 mW.
 
-The trace counts differ from those of the README of release 1.2 (78,004 words) because that commit's bench is the one before the bench job, whose workload sends a different number of words. Nothing was compared against the hand-off of release 1.2, which ``make eco-handoff`` builds and which was not run.
+The trace counts are those recorded at the release (78,105 and 78,214 transmit words). The later figures of 78,005 and 78,004 words came from the bench of the bench job, which is not at that commit. Nothing was compared against the hand-off of release 1.2, which ``make eco-handoff`` builds and which was not run.
