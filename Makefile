@@ -48,7 +48,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # the whole sign-off: the command on the routed design, then the project's own scripts on
-# the routed netlist (make -k signoff runs both parts when one fails)
+# the routed netlist and the built abstract (make -k signoff runs both parts when one fails)
 routed_netsim := NETSIM_SKY130_NETLIST=$(PNR_RESULTS)/final.v NETSIM_XCHECK_NETLIST=$(PNR_RESULTS)/final.v \
   NETSIM_SCAN_NETLIST=$(PNR_RESULTS)/final.v
 
@@ -66,7 +66,7 @@ signoff-run: synth gds views
 
 signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
-  check-decap-fault
+  check-decap-fault compare-abstract compare-abstract-fault
 	$(MAKE) netsim $(routed_netsim)
 
 # the early derate makes the macro hold checks harder only while every hold time of the
@@ -96,7 +96,7 @@ decap-capacitance:
 LEF_BEFORE ?= views/release-1.2/pxe.lef
 LEF_AFTER ?= build/views/pxe.lef
 
-compare-abstract:
+compare-abstract: $(LEF_AFTER)
 	python3 scripts/compare_abstracts.py $(LEF_BEFORE) $(LEF_AFTER)
 
 compare-abstract-fault:
