@@ -8,7 +8,7 @@ PICTURE_WIDTH ?= 800
 PYTHON_EXE ?= python3
 
 ROUTE_INPUTS = $(PNR_INPUTS) $(ROUTE_SDC) $(ROUTE_FAST_LIB) $(ROUTE_RC_RULES).max.calibre \
-  $(ROUTE_RC_RULES).min.calibre flow/session.tcl flow/clock_trunk.tcl
+  $(ROUTE_RC_RULES).min.calibre flow/session.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
 
 # both corners in each session: the slow one with maximum wire rules, the fast one with minimum
 route_env = SDC_FILE=$(ROUTE_SDC) LIB_FILES= SLOW_LIB_FILES="$(PNR_LIBS)" \
