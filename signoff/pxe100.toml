@@ -33,6 +33,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
+# the small views of release 2.0, committed by make views-commit
+[[rebuilt]]
+committed = "views/release-2.0/pxe.lef"
+built = "build/views/pxe.lef"
+
+[[rebuilt]]
+committed = "views/release-2.0/pxe_*.lib"
+built = "build/views/pxe_*.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/pxe_*.sdc"
+built = "build/views/pxe_*.sdc"
+
 [[timing.macro_pin]]
 name = ["u_*_ram.u_macro_*/addr0*", "u_*_ram.u_macro_*/wmask0*", "u_*_ram.u_macro_*/addr1*"]
 reason = "The kit's SRAM view limits these pins to 0.04 ns of slew, which no kit cell reaches, and its tables end at that slew. The run-time copy of the view drops the limit, and the constraints hold the pins to the design's limit of 0.75 ns."
