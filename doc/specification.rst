@@ -300,7 +300,9 @@ Clocks
      - pin at the north edge, in the middle of the north row's centre gap
      - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The ``clk`` tree enters through the south centre gap. Its root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the gap to the south edge of the band, where the first two branches stand and divide the tree west and east. The tree builder places the levels below; the tree has no trunk of the project's own along the middle of the band. The macro clock pins are sinks of the register tree and are balanced with the flops beside them. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. Leaf clusters hold at most 16 sinks within 40 um, the tree aims at 0.2 ns of slew at ss on register clock pins, and the nets above the leaves are routed on met3 and met4 with double spacing on the upper half of the levels. The 48 clock gates sit on branches of the ``clk`` tree, and their enables are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch. The registers unit's gates stand in its compact region, so their branches stay short.
+The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 40 um, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see about 64 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 48 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
+
+The insertion delay is set by the number of levels, not by the wires: a level of the tree costs 0.35 to 0.6 ns at ss whatever its wire, and the path from the pin to a register of the largest region has seven (root, branch, tap, three builder levels and the leaf). The aim of 2.5 ns needs five. The run record "Closure at 10 ns" gives the insertion delay and skew at ss, tt and ff on three layouts, with the stock tree of the builder and with the trunk at two slew aims.
 
 Skew
 ^^^^
