@@ -15,7 +15,7 @@ route_env = SDC_FILE=$(ROUTE_SDC) LIB_FILES= SLOW_LIB_FILES="$(PNR_LIBS)" \
   FAST_LIB_FILES="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)" \
   SLOW_RC_RULES=$(ROUTE_RC_RULES).max.calibre FAST_RC_RULES=$(ROUTE_RC_RULES).min.calibre
 
-.PHONY: cts global-route route eco finish gds picture clock-report route-clean
+.PHONY: cts global-route route eco finish gds picture picture-trunk clock-report route-clean
 
 # the same content-tracked scheme as the placement stages
 define route_stage
@@ -60,6 +60,15 @@ $(PNR_RESULTS)/layout.png: $(PNR_RESULTS)/final.odb scripts/layout_picture.tcl
 	test -s $@
 
 picture: $(PNR_RESULTS)/layout.png
+
+# the trunk, branch, gate branch and tap nets of clk alone
+$(PNR_RESULTS)/clock_trunk.png: $(PNR_RESULTS)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_RESULTS)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_NETS='clknet_[tbg]*' $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(PNR_RESULTS)/logs/picture_trunk.log 2>&1 \
+	  || { tail -n 20 $(PNR_RESULTS)/logs/picture_trunk.log; exit 1; }
+	test -s $@
+
+picture-trunk: $(PNR_RESULTS)/clock_trunk.png
 
 # skew, insertion delay and port registers of the final layout, one mode and corner a session
 clock-report: $(PNR_RESULTS)/final.odb scripts/clock_report.tcl
