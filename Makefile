@@ -21,7 +21,7 @@ include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
 
-all: gds views picture clock-report clock-report-typical
+all: gds views picture picture-trunk clock-report clock-report-typical
 
 # function checks of the sign-off command on the sources
 bench:
