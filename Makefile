@@ -17,6 +17,7 @@ include tools/eqcheck.mk
 include tools/netsim.mk
 include tools/unit_eqcheck.mk
 include tools/rule_read.mk
+include tools/mutant95.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
