@@ -40,7 +40,7 @@ early: place
 
 # what every landing runs
 CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-eqcheck descrambler-eqcheck-fault \
-  rule-read-cycle rule-read-cycle-fault place-report place-eqcheck early check-floorplan check-floorplan-fault
+  rule-read-cycle rule-read-cycle-fault mutant95-proof mutant95-proof-fault place-report place-eqcheck early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
