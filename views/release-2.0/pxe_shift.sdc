@@ -36,36 +36,36 @@ set_timing_derate -cell_check -late 2.307 [get_lib_cells {*/sky130_sram_2kbyte_1
 set_timing_derate -cell_check -early 0.544 [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # receive bus, west edge
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 5.6 [get_ports {rx_valid rx_k[*] rx_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {rx_valid rx_k[*] rx_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 5.6 [get_ports {rx_valid rx_k[*] rx_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {rx_valid rx_k[*] rx_data[*]}]
 
 # transmit bus, east edge
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 5.0 [get_ports {tx_valid tx_k[*] tx_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {tx_valid tx_k[*] tx_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 5.0 [get_ports {tx_valid tx_k[*] tx_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {tx_valid tx_k[*] tx_data[*]}]
 
 # trigger lines, south edge, to the analyzer across the die
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 6.8 [get_ports {trig_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {trig_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 6.8 [get_ports {trig_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {trig_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 6.8 [get_ports {trig_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {trig_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 6.8 [get_ports {trig_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {trig_out[*]}]
 
 # ring, north edge
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {ring_out_data[*] ring_out_frame}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # chains 0 to 6 hold core registers and chain 7 the ring registers, and each scan port
 # gets half of its chain's period, which is the shift budget at 40 ns and keeps the port
 # timed in the other modes
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[2].rule_mask[31]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[19]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_match.g_rule[12].rule_value[37]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.request_data[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # request and reset_seen enter two-flop synchronizers and the request fields are held
 # until the core has seen request, so one core period bounds them instead of edge timing
