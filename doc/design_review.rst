@@ -502,7 +502,7 @@ Release 1.1 was read as landed, with its run records, the spare and decap stages
      - minor
      - A clock structure of the project's own before any job that moves cells or a faster speed grade. A metal-only change keeps the tree and needs none.
      - the clock report at ss, tt and ff, and sign-off clocks and slack
-     - open for a job that moves cells. Release 1.2 moves none: the frozen check holds the clock tree's cells, places and sinks but the three new sinks (run record "Metal-only change")
+     - release 1.2 moves no cell, and the frozen check held its tree (run record "Metal-only change"). Release 2.0 has a trunk of the project's own with a tap at each region's centre: over three placement seeds its insertion delay at ss spans 3.271 to 3.374 ns, 0.10 ns, its skew 0.270 to 0.361 ns, and the port registers stay within 0.155 ns of their mean. The aim of 2.5 ns at ss was missed by four attempts, with 3.271 ns the best, and stays open in the README (run record "Closure at 10 ns")
    * - Q2
      - The spare flops' clock pins sit on the islands' tie nets. Using one means joining a clock leaf and adding a sink to the tree, and the notes did not say how, nor what it does to the leaf's skew and slew.
      - minor
@@ -514,7 +514,7 @@ Release 1.1 was read as landed, with its run records, the spare and decap stages
      - minor
      - None now: the budget is an upper bound from charge sharing, and the shortfall is listed in the release note.
      - the decap check, region table
-     - open, as listed in the release note; release 1.2 changes no decap cell
+     - open in release 1.2, which changes no decap cell. Release 2.0 places each region's share in its own box, and the decap check holds each region to its share with its fault cases: on the layout of 2fa7439 every region passes, the registers region with 101.4 of its 101.9 pF, its bins at the half-area limit (run record "Closure at 10 ns")
 
 Review of the metal-only change
 -------------------------------
@@ -643,13 +643,13 @@ The bench of release 1.2 was run once as it is now locked, by the sign-off comma
      - minor
      - None in the locked bench. The RTL of the grade keeps the cycles of every ring access at the ports, so the workload runs as before, and a failed guard is a change of function found at its cause.
      - the locked bench at 10 ns in every run of the grade (CI, step bench)
-     - passes: 12 runs, reply 12 cycles, payload 128 (run record "First placements at 10 ns")
+     - passes: 12 runs, reply 12 cycles, payload 128, in CI and in the sign-off runs on the routed layout (run record "Closure at 10 ns"). The guard still accepts no fewer arms than the workload makes, and stays listed as open in the README
    * - T2
      - The plan put the descrambler's LFSR advance at about 6 levels, but the SKP and COM decode, the count of advancing symbols of each lane (full adders in the released layouts) and the 9:1 selection of the advanced state lie on the same path and add about 6 more.
      - minor
      - The whole path is budgeted: the advance as parity trees of the state, the count as a parallel prefix of the lane flags and the selection one-hot. The unit keeps its registers and is proved equal to release 1.2's unit.
      - placed timing at ss of the first 10 ns netlists; ``make descrambler-eqcheck`` and its fault case (CI)
-     - the full adders left the path and the unit is proved equal; the descrambler is still the worst placed path, at -0.016 ns (run record "First placements at 10 ns")
+     - the full adders left the path and the unit is proved equal (run record "First placements at 10 ns"). On the routed layout of 2fa7439 the descrambler's worst path has +0.798 ns at ss in sign-off, and a trigger input is the worst path (run record "Closure at 10 ns")
    * - T3
      - The interface gives every register access the same number of core cycles whatever its address. A register stage on the rule readback alone would make rule reads one cycle longer, and the bench checks the access cycle with ``TX_SEQUENCE`` reads only, so it would not see it.
      - minor
@@ -661,10 +661,10 @@ The bench of release 1.2 was run once as it is now locked, by the sign-off comma
      - minor
      - The floorplan takes release 1.2's die, core, pins and macro placement. The specification's trigger margin and the scan-port budgets (5.0 ns on ``clk``) are corrected.
      - floorplan check, items outline_released, pins_released and macros_released, with its fault case (CI); ``make compare-abstract`` against release 1.2's LEF once the grade's LEF is built; sign-off slack at the ports
-     - floorplan check passes 24 items on placement C at 46.17%; the grade's LEF and the routed port slack are open
+     - floorplan check passes 24 items on placement C at 46.17%. On the routed layout of 2fa7439, ``make compare-abstract`` finds the grade's LEF equal to release 1.2's in outline, pins and layers, and its moved-pin fault is caught. Sign-off slack passes at every port, and the worst setup path of the block at ss is ``trig_in[2]`` at +0.652 ns, as the finding expected (run record "Closure at 10 ns")
    * - T5
      - The documents gave pacing for 80 MHz: N = 25 matches the 5 Gb/s line at 12.5 ns but sends 625 MB/s into a 500 MB/s line at 10 ns. The plan placed the clock taps from the region table of the first three-row plan.
      - minor
      - The integration notes give N = 20 at 100 MHz, with the reset value 32 unchanged. The clock taps are placed from the specification's region table of the released outline.
      - integration notes; clock report by region
-     - pacing corrected in the notes and the specification; the designed clock tree is open
+     - pacing corrected in the notes and the specification. The taps of the designed clock tree stand at the centres of the region table's boxes of the released outline (run record "Closure at 10 ns")

@@ -3,7 +3,7 @@ Foreshore-PXE integration notes
 
 Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.0 runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
 
-Release 2.0 keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Its base layers are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of release 1.2, whose layout is that of release 1.1 with a metal-only change. Release 1.1 added spare and decap cells to the layout of release 1.0 and kept its outline, pins, macro placement and power grid. These figures are measured again on the layout of release 2.0.
+Release 2.0 keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Its base layers, clock tree and routing are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of the release 2.0 layout of commit 2fa7439 (run record "Closure at 10 ns"), where a section does not name release 1.2.
 
 Hand-off views
 --------------
@@ -109,7 +109,7 @@ Supply
 
 The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 1.2 at 80 MHz, with 6 mW for each macro and the power of the sustained workload (102.5 mW in all, 83.5 mW of it an estimate for the macros), the static drop inside the block was 5.52 mV on ``VPWR`` and 5.34 mV on ``VGND``, 0.31% and 0.30% of the supply, against the specification's 3% a rail. The block took about a tenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. The drop of release 2.0 is measured on its own layout.
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 2.0 at 100 MHz, with 6 mW for each macro and the power of the sustained workload (118.0 mW in all, 92.3 mW of it an estimate for the macros), the static drop inside the block is 6.17 mV on ``VPWR`` and 5.95 mV on ``VGND``, 0.34% and 0.33% of the supply, against the specification's 3% a rail. Release 1.2 at 80 MHz dropped 5.52 and 5.34 mV. The block takes about a ninth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%.
 
 Clocks and resets
 -----------------
@@ -118,7 +118,7 @@ Clocks and resets
 
 ``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with ``clk`` at 10 ns and ``ring_clk`` at 40 ns, with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
 
-.. list-table:: Insertion delay, mean arrival at the registers from the clock pin (project's clock report, extracted wires, release 1.1, kept by release 1.2)
+.. list-table:: Insertion delay, mean arrival at the registers from the clock pin, skew over the registers, and the largest distance of a port register from the mean (project's clock report, extracted wires, release 2.0)
    :header-rows: 1
 
    * - Clock
@@ -126,15 +126,15 @@ Clocks and resets
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.623 ns, skew 0.333 ns
-     - 1.985 ns, skew 0.159 ns
-     - 1.320 ns, skew 0.100 ns
+     - 3.271 ns, skew 0.270 ns, ports 0.136 ns
+     - 1.783 ns, skew 0.145 ns, ports 0.085 ns
+     - 1.177 ns, skew 0.106 ns, ports 0.061 ns
    * - ``ring_clk``
-     - 1.326 ns, skew 0.044 ns
-     - 0.725 ns, skew 0.028 ns
-     - 0.480 ns, skew 0.019 ns
+     - 1.102 ns, skew 0.009 ns, ports 0.004 ns
+     - 0.608 ns, skew 0.006 ns, ports 0.003 ns
+     - 0.410 ns, skew 0.004 ns, ports 0.002 ns
 
-The Liberty models carry the arrivals of their release into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner. The insertion delay and skew of release 2.0 are measured on its own layout.
+The ``clk`` tree of release 2.0 has a trunk from the pin up the south centre gap and a tap at the centre of each region (Foreshore-PXE specification, section Clocks). Its insertion delay at ss is 0.35 ns below release 1.2's 3.623 ns, and the macro clock pins arrive between 3.157 and 3.376 ns, among their read flops. The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner. A chip that balanced its own registers to release 1.2's insertion must move them 0.35 ns earlier at ss (0.20 ns at tt, 0.14 ns at ff), or read the new models.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 
@@ -148,16 +148,16 @@ Each input, clocks included, is timed as driven by sky130_fd_sc_hd__buf_4, and e
 Scan
 ----
 
-``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk``, and their pins stand on the south edge. Chain 7 holds the ring registers on ``ring_clk``, and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage. In release 1.2 chains 0 to 6 hold 774 or 775 flops each and chain 7 holds 131, and the 55 spare flops and the three flops of the metal-only change are in no chain. In release 2.0 the three registers of ``CONTROL`` bit 2 are ordinary scan flops on the core chains.
+``scan_in`` and ``scan_out`` serve eight chains. Chains 0 to 6 hold the core registers on ``clk``, and their pins stand on the south edge. Chain 7 holds the ring registers on ``ring_clk``, and its pins stand on the north edge with the ring pins. No chain mixes the clocks, and no chain ends on a synchronizer's first stage. In release 2.0 chains 0 to 6 hold 798 flops each and chain 7 holds 131, 5,717 in all, the three registers of ``CONTROL`` bit 2 among them, and the 56 spare flops are in no chain. In release 1.2 chains 0 to 6 held 774 or 775 flops, and the three flops of its metal-only change were in no chain.
 
 In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``scan_en`` also enables the clock gates, so every gated register shifts, and ``test_mode`` passes the reset ports straight to the registers. ``scan_in`` and ``scan_out`` have budgets of 20 ns in ``shift``. In ``func`` the ports of chains 0 to 6 are timed with 5.0 ns, half the 10 ns period, and those of chain 7 keep 20 ns on ``ring_clk``. In functional operation ``scan_en`` and ``test_mode`` must be 0.
 
 Spare cells and decoupling
 --------------------------
 
-The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures. The figures below are those of release 1.2, on the base layers of release 1.1. The spares and decap cells of release 2.0 are counted on its own layout.
+The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures. The figures below are those of release 2.0 (run record "Closure at 10 ns").
 
-In release 1.2 the spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The four islands with the most logic within their reach, over the receive, matcher and capture logic in the west, hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 428 spares and 51 tie cells in all.
+The spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The five islands with the most logic within their reach (16, 23, 25, 29 and 30, over the receive, matcher, capture and registers logic) hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 433 spares and 51 tie cells in all, 1.99% of the synthesized cells, and the farthest logic cell lies 247.5 um from an island. Release 1.2 had 428 spares in the same 51 places, with a second set in four islands.
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +182,12 @@ Every logic cell lies within 250 um (Manhattan) of the centre of an island. ``ma
 
 A spare is ``spare_iNN_TYPE_K``, its island's tie cell ``spare_iNN_tie_0`` (sky130_fd_sc_hd__conb_1) and the tie net ``spare_iNN_low``. Every input of a spare is on that net, outputs are open, and the flops (sky130_fd_sc_hd__dfrtp_2) have clock, data and reset tied low, so they are held in reset, off the clock tree and out of the scan chains. A metal-only change takes the spares of the island nearest the fix, disconnects the inputs it needs from the tie net, connects them and the output to the fix's nets, and reroutes only metal and vias. A high input is taken from the tie cell's HI pin, which is open. A register bit made from a spare flop is not in a scan chain. The change lists the spares it uses, one name a line, and ``make check-spares SPARES_USED=FILE`` leaves them out of the tie and load rules. Every spare, tie cell and tie net is dont_touch in the layout database, so repair and resizing leave them alone.
 
-The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,212 pF between the rails, about 37,000 cells, half of it beside the clock buffers and clock gates and half over the logic in order of its density. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
+The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,155 pF between the rails in 34,354 cells, 492 pF of it beside the clock buffers and clock gates and 663 pF over the logic in order of its density, each region's share inside the region. Releases 1.1 and 1.2 had 1,212 pF, a budget from the power of release 1.0. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
 
 Metal-only changes
 ------------------
 
-This section describes release 1.2, the first metal-only change, made on the base layers of release 1.1. Release 2.0 has base layers of its own, and the spares and metal-only steps for them are given later, from its layout. Release 2.0 builds ``CONTROL`` bit 2 from the RTL, with the same function at the ports, so the note below on writing ``CONTROL`` back holds for it as well.
+Release 2.0 has base layers of its own, and every one of its 433 spares is free. A metal-only change on them takes the steps given at the end of this section. Their figures come from release 1.2, the first metal-only change, made on the base layers of release 1.1, which the rest of the section describes. Release 2.0 builds ``CONTROL`` bit 2 from the RTL, with the same function at the ports, so the note below on writing ``CONTROL`` back holds for it as well.
 
 Release 1.2 adds ``CONTROL`` bit 2, a one-shot CRC-16 error: written with 1, it inverts bit 10 of the CRC-16 field of the next header packet sent, and it clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). Software that writes ``CONTROL`` back from an earlier read must clear bit 2, or it arms the error again. The register map is otherwise unchanged, and with the bit never set the block behaves as release 1.1.
 
@@ -220,7 +220,7 @@ The change rewires 15 spares of islands 25, 32, 33 and 34 (Foreshore-PXE specifi
 A metal-only change uses a spare flop in these steps:
 
 1. Take the island nearest the flop's loads that still has a ``dff``.
-2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used.
+2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used. In release 2.0 a leaf below a region's tap is named ``clknet_leaf_N_clknet_tap_REGION``, and a leaf below a clock gate carries the name of the gate's net, and each leaf drives about eight sinks within 100 um.
 3. Move the flop's clock, data and reset pins off the island's tie net, and connect them to the leaf, to the data and to the nearest branch of the reset tree of the same domain.
 4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps (run record "Metal-only change").
 5. List the flop in the change's used list, and in the frozen check's exceptions as a new sink of the clock tree.

@@ -300,9 +300,9 @@ Clocks
      - pin at the north edge, in the middle of the north row's centre gap
      - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 40 um, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see about 64 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 48 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
+The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 100 um, which in the sparse band gives about eight sinks a leaf where 40 um gave three, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see at most 114 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 48 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
 
-The insertion delay is set by the number of levels, not by the wires: a level of the tree costs 0.35 to 0.6 ns at ss whatever its wire, and the path from the pin to a register of the largest region has seven (root, branch, tap, three builder levels and the leaf). The aim of 2.5 ns needs five. The run record "Closure at 10 ns" gives the insertion delay and skew at ss, tt and ff on three layouts, with the stock tree of the builder and with the trunk at two slew aims.
+The insertion delay is set by the number of levels, not by the wires: a level of the tree costs 0.35 to 0.65 ns at ss whatever its wire, and the path from the pin to a register of the largest region has seven (root, branch, tap, three builder levels and the leaf). The aim of 2.5 ns needs five. The run record "Closure at 10 ns" gives the insertion delay and skew at ss, tt and ff on three layouts, with the builder's tree and with four versions of the trunk.
 
 Skew
 ^^^^
@@ -755,15 +755,15 @@ The sign-off power of the sustained workload at 80 MHz is 102.50 mW, of which th
 
 The charge of a cycle depends on the nets that switch in it and not on the length of the cycle. The sustained workload makes the same transitions cycle for cycle at 10 ns as at 12.5 ns, so at 100 MHz the cells still draw about 132 pC a cycle, while the power rises with the frequency to about 23.8 mW and the mean supply current from 10.6 to 13.2 mA. The grid inside the outline still refills the on-die capacitance in about 0.1 ns, a hundredth of the shorter cycle, and the supply beyond the outline follows a 10 ns cycle no better than a 12.5 ns one. The droop of one cycle is therefore still the charge of one cycle shared with the capacitance on the block, and the shorter cycle leaves the budget as it was.
 
-The 10 ns grade has no sign-off power of its own yet. Its netlist has 21,618 standard cells against 21,544 at 80 MHz, and its repair and clock tree differ, so its switched capacitance is not known. The budget is therefore derived with the 80 MHz figures, and the 73.3 pF, 23.8 mW and 13.2 mA of the grade are estimates until its sign-off power run gives them.
+The 10 ns grade has a netlist, repair and clock tree of its own, so its own sign-off power sets its budget. On the layout with the designed clock tree (commit 76957f4, run record "Closure at 10 ns"), the sustained workload at 100 MHz takes 115.16 mW, of which the macros take 92.33 mW. The cells and the clock tree take 22.83 mW, a switched capacitance C\ :sub:`sw` of 70.45 pF a cycle, or 127 pC, and the clock network takes 9.73 mW of it, 42.6%. The designed tree has half the buffers of the builder's, so the grade switches less capacitance a cycle than release 1.0 did at 80 MHz.
 
-The supply at the cells must not fall below the 1.60 V at which the slow corner is signed off, 11% under the nominal 1.80 V. Static IR drop may take 3% of that, and the supply regulation and the chip's grid up to the outline about 3%. The droop target of one cycle is therefore 5% of the supply, 90 mV. When C\ :sub:`sw` is charged from the on-die capacitance C\ :sub:`die`, the rail falls by V C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`die`), so a droop of 5% needs C\ :sub:`die` of 19 C\ :sub:`sw`, 1,393 pF.
+The supply at the cells must not fall below the 1.60 V at which the slow corner is signed off, 11% under the nominal 1.80 V. Static IR drop may take 3% of that, and the supply regulation and the chip's grid up to the outline about 3%. The droop target of one cycle is therefore 5% of the supply, 90 mV. When C\ :sub:`sw` is charged from the on-die capacitance C\ :sub:`die`, the rail falls by V C\ :sub:`sw` / (C\ :sub:`sw` + C\ :sub:`die`), so a droop of 5% needs C\ :sub:`die` of 19 C\ :sub:`sw` (1,393 pF at release 1.0's C\ :sub:`sw`, 1,339 pF at the grade's).
 
 The cells' own capacitance between the rails comes mainly from the nets that do not switch in a cycle. A net held high couples its capacitance between the rails through its driver's on transistor, and a net held low adds nothing. The sign-off extraction of release 1.0 gives a wire capacitance C\ :sub:`wire` of 434.5 pF at the typical corner, and half of the non-switching share, 0.5 x (434.5 - 73.3) = 181 pF, is counted as the cells' own. Pin capacitance and the wells are left out, which keeps the budget on the safe side. The decap cells must then add
 
-   C\ :sub:`decap` = 19 C\ :sub:`sw` - 0.5 (C\ :sub:`wire` - C\ :sub:`sw`) = 19.5 C\ :sub:`sw` - 0.5 C\ :sub:`wire` = 1,212 pF.
+   C\ :sub:`decap` = 19 C\ :sub:`sw` - 0.5 (C\ :sub:`wire` - C\ :sub:`sw`) = 19.5 C\ :sub:`sw` - 0.5 C\ :sub:`wire`.
 
-Each picofarad that the grade's own power adds to the switched capacitance raises the budget by 19.5 pF.
+Releases 1.1 and 1.2 took 1,212 pF from the figures of release 1.0. For the 10 ns grade the sign-off extraction of the same layout gives C\ :sub:`wire` of 438.8 pF at the typical corner, and the budget is 19.5 x 70.45 - 0.5 x 438.8 = 1,154 pF, placed as 1,155 pF. Each picofarad that a later change adds to the switched capacitance raises the budget by 19.5 pF.
 
 .. list-table:: Decap cells, capacitance between the rails at tt_025C_1v80 and 1.8 V
    :header-rows: 1
@@ -799,14 +799,14 @@ Each picofarad that the grade's own power adds to the switched capacitance raise
      - 6.8
      - 1.81
 
-Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,212 pF would take 23,400 decap_12 cells, or 352,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout of the 10 ns grade holds 36,570 decap cells in 378,972 um2 (run record "Base layers at 10 ns").
+Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,155 pF would take 22,300 decap_12 cells, or 336,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout of the 10 ns grade holds 34,354 decap cells in 360,128 um2 (run record "Closure at 10 ns").
 
 Shares by region
 ^^^^^^^^^^^^^^^^
 
-The budget is shared out where the charge is drawn. The clock tree's share is 49.9% (its 9.49 of the 19.01 mW), or 604.8 pF, and it is divided among the cells that drive clock nets in proportion to the clock pins that each drives. These are the tree's buffers and inverters and the clock gates, found by tracing from ``clk`` and ``ring_clk``. The logic's share of 607.2 pF is divided in proportion to the area of the logic cells, which are the standard cells other than clock drivers, spares, taps, fill, decap cells and antenna diodes. A region's share is the clock share of the drivers whose centre lies in it and the logic share of the logic cells whose centre lies in it. The regions are those of section Regions, with the boxes that placement fences, and the rest of the core, which holds the readback channels, the gaps between the macros and the part of the band outside the fences. Both parts follow the layout, so the rule holds for another netlist or clock tree without a change, and the table gives the shares of the 10 ns grade's layout.
+The budget is shared out where the charge is drawn. The clock tree's share is 42.6% (its 9.73 of the 22.83 mW), or 492.0 pF, and it is divided among the cells that drive clock nets in proportion to the clock pins that each drives. These are the tree's buffers and inverters and the clock gates, found by tracing from ``clk`` and ``ring_clk``. The logic's share of 663.0 pF is divided in proportion to the area of the logic cells, which are the standard cells other than clock drivers, spares, taps, fill, decap cells and antenna diodes. A region's share is the clock share of the drivers whose centre lies in it and the logic share of the logic cells whose centre lies in it. The regions are those of section Regions, with the boxes that placement fences, and the rest of the core, which holds the readback channels, the gaps between the macros and the part of the band outside the fences. Both parts follow the layout, so the rule holds for another netlist or clock tree without a change, and the table gives the shares of the 10 ns grade's layout.
 
-.. list-table:: Decap shares and placed capacitance (run record "Base layers at 10 ns", from the decap check on the routed DEF)
+.. list-table:: Decap shares and placed capacitance (run record "Closure at 10 ns", from the decap check on the routed DEF of commit 2fa7439)
    :header-rows: 1
 
    * - Region
@@ -815,45 +815,45 @@ The budget is shared out where the charge is drawn. The clock tree's share is 49
      - Share (pF)
      - Placed (pF)
    * - Receive
-     - 350.0
-     - 353.9
-     - 703.9
-     - 704.0
+     - 280.6
+     - 392.1
+     - 672.7
+     - 673.4
    * - Capture
-     - 104.3
-     - 77.6
-     - 181.9
-     - 181.9
+     - 86.8
+     - 82.8
+     - 169.7
+     - 168.7
    * - Registers
-     - 53.3
-     - 50.0
-     - 103.3
-     - 103.3
+     - 48.7
+     - 53.2
+     - 101.9
+     - 101.4
    * - Ring
-     - 12.1
-     - 11.3
-     - 23.4
-     - 23.4
+     - 9.9
+     - 11.9
+     - 21.8
+     - 21.9
    * - Transmit
-     - 57.0
-     - 73.0
-     - 130.0
-     - 130.0
+     - 44.9
+     - 78.7
+     - 123.6
+     - 123.7
    * - Sequencer
-     - 24.1
-     - 26.3
-     - 50.4
-     - 50.4
-   * - Rest of the core
-     - 4.0
-     - 15.1
      - 19.1
+     - 27.8
+     - 46.9
+     - 46.9
+   * - Rest of the core
+     - 1.9
+     - 16.4
+     - 18.3
      - 19.0
    * - Total
-     - 604.8
-     - 607.2
-     - 1,212.0
-     - 1,212.0
+     - 492.0
+     - 663.0
+     - 1,155.0
+     - 1,155.0
 
 Placement
 ^^^^^^^^^
@@ -865,7 +865,7 @@ The decap cells are placed before detailed routing, after the clock tree and the
 - Each region then makes up what its drivers and bins could not take in its own bins with room, densest first, until it holds its share. The last cell may pass the share by up to 6.8 fF.
 - A region that is still short is reported by the placement step with the capacitance it holds, its share and how many of its bins are at the half-area limit. Its shortfall goes to the nearest bins outside it that have room. The met4 and met5 straps, 27.2 um apart, join these to the region's rails, so the capacitance still serves the region within a small part of a cycle, but the region counts as short.
 
-Decap cells never take more than half of a bin's free row area, so that every region keeps room beside its registers for the buffers of a later ECO, and fill after routing takes the rest. In the layout of the 10 ns grade every region holds its share inside its own box, and no shortfall goes to a neighbour.
+Decap cells never take more than half of a bin's free row area in the routed layout, so that every region keeps room beside its registers for the buffers of a later ECO, and fill after routing takes the rest. The placement step fills a bin to 47% at most, because the repair after it adds cells and took bins from 50% to 52.3% of their free area. In the layout of the 10 ns grade the registers region, which holds the hub of the clock trunk, has 36 of its 49 bins at that limit and holds 101.4 of its 101.9 pF. The other regions hold their shares inside their own boxes.
 
 Decap cells have only supply pins, so they stay out of the logical netlists (the routed netlist for simulation and equivalence, and the hand-off netlist), like fill and taps. The layout database, the GDS and the sign-off LVS hold them.
 

@@ -240,3 +240,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 375,793
+   * - :doc:`019-closure-10ns`
+     - 2fa7439, signed off at 31e82aa
+     - whole sign-off, SIGNOFF OPEN on the two tool rows of the constraint check; own scripts pass
+     - +0.652
+     - 0
+     - 0.115
+     - 0
+     - 0 (deck)
+     - 384,436
