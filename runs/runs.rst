@@ -241,7 +241,7 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0 (deck)
      - 375,793
    * - :doc:`019-closure-10ns`
-     - 2fa7439, signed off at 31e82aa
+     - 2fa7439, sign-off run at 31e82aa
      - whole sign-off, SIGNOFF OPEN on the two tool rows of the constraint check; own scripts pass
      - +0.652
      - 0
