@@ -10,6 +10,10 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Commit
      - Layout of commit
      - Release run
+   * - 2.0, not signed off
+     - the commit that adds this section
+     - 2fa7439
+     - ``signoff run signoff/pxe100.toml --release`` at 15baa6c, SIGNOFF FAIL, 30 checks passed and the constraint check failed on its two tool items alone (run record "Release 2.0")
    * - 1.2
      - c66603d
      - 1.1's layout (0dc98c0) with the metal-only change of 52aa66a
@@ -35,7 +39,67 @@ Each release is rebuilt from its own commit, whose Makefile, configurations and 
 
 Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
 
-Release 2.0, the 100 MHz grade, is being closed at the head of the repository. It is not released, and the README gives its state.
+Release 2.0 rebuilds from its commit in the same way, with the locked limits of the 100 MHz grade beside it.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 100 MHz grade of the block: the core clock at 10 ns at ss_100C_1v60, every other target as for 80 MHz, on release 1.2's outline, pins and macro placement, so that a chip that has placed release 1.2 takes the new abstract without a floorplan change. The function at the ports is release 1.2's, cycle for cycle, as the locked bench of release 1.2 shows. It is handed off from the layout of commit 2fa7439 and is not signed off: its release run failed on two items of the sign-off command's constraint check, which tb/pending lists as faults of the command.
+
+What changed from release 1.2:
+
+- The RTL builds ``CONTROL`` bit 2 as ordinary logic, its three flops on the scan chains and clock gates like their neighbours. The descrambler is rebuilt as parity trees, a parallel prefix and a one-hot selection and proved equal to release 1.2's unit, and the rule readback is spread over the cycles that every register access already spends (design review T2 and T3). The IHP reference is synthesized from the same RTL.
+- The constraints run at 10 ns, with the port budgets of the locked limits, the crossings derived again for the 4:1 ratio, and the early derate on the macro hold checks.
+- The base layers are new: placement, scan chains of 798 flops (131 on ``ring_clk``), 433 spares in 51 islands, 1,155 pF of decap cells held by region, and the routing. The outline, the pins, the macro placement and the power grid are release 1.2's.
+- The ``clk`` tree has a trunk of the project's own from the south centre gap to a tap at the centre of each region, with the tree builder below the taps (review finding Q1). Its insertion delay at ss is 3.271 ns, against 3.62 ns in release 1.2, and a chip that balanced its registers to release 1.2 must take the new models (integration notes, section Clocks and resets).
+- The decap budget is derived from the grade's own sign-off power.
+- The integration notes give a ``PACING`` of 20 for a 5 Gb/s line at 100 MHz, with the reset value of 32 unchanged.
+- The views are committed under views/release-2.0, and release 1.2's stay under views/release-1.2.
+
+Sign-off of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -k signoff SIGNOFF_FLAGS=--record`` on the layout of commit 2fa7439, at commit 31e82aa, ended SIGNOFF OPEN with 29 checks passed and the constraint check open on the tool rows of tb/pending, and ``make signoff-scripts`` passed with every fault case caught (run record "Closure at 10 ns"). The release run, ``signoff run signoff/pxe100.toml --release`` at commit 15baa6c, ended SIGNOFF FAIL with 30 checks passed, the record check among them, and the constraint check failed on the same two items (run record "Release 2.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ss_100C_1v60, ``func`` and ``shift``
+     - +0.652 ns (``trig_in[2]``), +5.424 ns
+   * - Hold slack, ff_n40C_1v95, both modes
+     - +0.115 ns
+   * - Clock insertion delay, skew and port registers from their mean at ss (clock report)
+     - 3.271 ns, 0.270 ns, 0.136 ns
+   * - Cells, cell area, wire length
+     - 21,775 synthesized, 384,436 um2, 2,817,511 um
+   * - Static IR drop, fed at the strap ends
+     - 6.13 mV, 0.34%
+   * - Power on the sustained workload
+     - 115.2 mW (92.3 mW in the macros, an estimate)
+   * - Reply and payload cycles
+     - 12 (13 at most) and 128
+   * - IHP and sky130 traces
+     - equal, 96,832 transmit words and 120 capture entries
+   * - Mutants, coverage
+     - 30 of 30, 20 of 20 in control logic; 99.93% of lines, 99.37% of branches
+   * - Spares, decap cells
+     - 433 in 51 islands, reach 247.5 um at most; 34,354 cells, 1,155 pF
+
+Hand-off files of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make handoff`` builds the GDS, the LEF, the netlist, the Liberty models and SPEF at three corners, the flat SDC of each mode, the IHP reference netlist and the trace comparison into build/handoff/, with ``MANIFEST``. ``make handoff-check`` passed on them and ``make handoff-check-fault`` caught its planted faults (run record "Release 2.0").
+
+Open in release 2.0
+^^^^^^^^^^^^^^^^^^^
+
+- Sign-off's constraint check reads the SRAM's early cell_check derate below 1 as help, while every hold time of the macro's view is negative and the factor makes each macro hold check harder. tb/pending lists derate/func and derate/shift, and their early twins, as tool rows, ``make check-macro-hold`` stands in, and the release run cannot pass while they stand.
+- The clock insertion delay at ss misses the aim of 2.5 ns: 3.271 ns after four attempts, set by the seven levels from the pin to a register of the largest region.
+- The workload arms the CRC-16 error four times, the least its own guard accepts (review finding T1).
+- The proof of control mutant 95 leaves out the IHP clock gate cell and rule counts other than 20, and a fault case with rule 17 loaded one edge late ended without an answer.
+- The macros have typical timing views only, so every SRAM path, the macro power and the IR drop are estimates. The sign-off DRC deck does not look inside the macros and checks no density. The model checks leave out what the specification lists under Model check.
 
 Release 1.2
 -----------

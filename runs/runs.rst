@@ -249,3 +249,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 384,436
+   * - :doc:`020-release-2-0`
+     - 2fa7439, release run at 15baa6c
+     - ``signoff run --release``, SIGNOFF FAIL on the two tool items of the constraint check alone; hand-off and CI pass
+     - +0.652
+     - 0
+     - 0.115
+     - 0
+     - 0 (deck)
+     - 384,436
