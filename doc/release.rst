@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 2.0, not signed off
-     - the commit that adds this section
+     - 5ced7e0
      - 2fa7439
      - ``signoff run signoff/pxe100.toml --release`` at 15baa6c, SIGNOFF FAIL, 30 checks passed and the constraint check failed on its two tool items alone (run record "Release 2.0")
    * - 1.2
