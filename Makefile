@@ -70,14 +70,31 @@ signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-t
   check-decap-fault compare-abstract compare-abstract-fault
 	$(MAKE) netsim $(routed_netsim)
 
-# the early derate makes the macro hold checks harder only while every hold time of the
-# macro's view is negative, which sign-off's constraint check does not look at
-.PHONY: check-macro-hold check-macro-hold-fault
-check-macro-hold: $(sram_lib)
-	python3 scripts/check_macro_hold.py $(sram_lib)
+# the SRAM clock pins carry the hold margin of the macro's view as clock uncertainty
+cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+macro_hold_args = --macro $(sram) --netlist build/synth/pxe.v --top pxe --constraints constraints \
+  --corner fast=$(cell_libs)ff_n40C_1v95.lib --corner typical=$(cell_libs)tt_025C_1v80.lib \
+  --corner slow=$(cell_libs)ss_100C_1v60.lib --mode func --mode shift
 
-check-macro-hold-fault: $(sram_lib)
-	./tests/cases/macro_hold_sign/run.sh $(sram_lib) build/macro_hold_sign
+.PHONY: check-macro-hold check-macro-hold-fault
+check-macro-hold: build/synth/pxe.v $(sram_lib)
+	python3 scripts/check_macro_hold.py --view $(sram_lib) $(macro_hold_args) --out build/macro_hold
+
+check-macro-hold-fault: build/synth/pxe.v $(sram_lib)
+	CHECK_VIEW=$(sram_lib) ./tests/cases/macro_hold_margin/run.sh build/macro_hold_margin $(macro_hold_args)
+
+# worst hold path at ff and setup path at ss into the macros, with the uncertainty each takes
+.PHONY: macro-paths
+macro-paths: $(PNR_RESULTS)/final.odb scripts/macro_paths.tcl
+	@mkdir -p $(PNR_RESULTS)/reports
+	for corner in fast slow; do \
+	  if [ $$corner = fast ]; then libs="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)"; side=min; else libs="$(PNR_LIBS)"; side=max; fi; \
+	  REPORT_ROLE=$$corner REPORT_PATH=$$side REPORT_LIB_FILES="$$libs" REPORT_DEF=$(PNR_RESULTS)/final.def \
+	  REPORT_SPEF=$(PNR_RESULTS)/final.$$corner.spef REPORT_SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_init -exit scripts/macro_paths.tcl > $(PNR_RESULTS)/reports/macro_paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_RESULTS)/reports/macro_paths_$$corner.log; exit 1; }; \
+	  sed -n '/^macro paths/,$$p' $(PNR_RESULTS)/reports/macro_paths_$$corner.log; \
+	done
 
 # the feed points of the IR check follow the routed straps
 .PHONY: check-power-sources check-power-sources-fault
