@@ -15,7 +15,9 @@ OPENROAD ?= openroad
 
 PNR_LEFS = $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(PNR_SRAM_LEF)
 PNR_LIBS = $(PNR_CELL_LIB) $(PNR_SRAM_LIB)
-PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_LEFS) $(PNR_LIBS) $(PNR_PLATFORM)/setRC.tcl flow/common.tcl flow/settings.tcl \
+# the flow's constraints source the other constraint files and the sign-off helper
+PNR_SDC_SOURCES = $(sort $(PNR_SDC) $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC_SOURCES) $(PNR_LEFS) $(PNR_LIBS) $(PNR_PLATFORM)/setRC.tcl flow/common.tcl flow/settings.tcl \
   flow/abstract.tcl views/release-1.2/pxe.lef \
   flow/spares.tcl flow/decap.tcl
 PNR_PLACED = $(PNR_RESULTS)/9_place.def
