@@ -69,8 +69,8 @@ build/synth/eqcheck/passed: build/synth/pxe.v tools/eqcheck/pxe.yaml.in
 build/synth_ihp/eqcheck/passed: build/synth_ihp/pxe.v tools/eqcheck/pxe.yaml.in
 	$(call eqcheck_run,build/synth_ihp,$(ihp_slow_lib),$(ihp_sram_lib))
 
-.PHONY: synth synth-ihp synth-eqcheck synth-ihp-eqcheck
+.PHONY: synth synth-ihp synth-equivalence synth-ihp-equivalence
 synth: build/synth/pxe.v
 synth-ihp: build/synth_ihp/pxe.v
-synth-eqcheck: build/synth/eqcheck/passed
-synth-ihp-eqcheck: build/synth_ihp/eqcheck/passed
+synth-equivalence: build/synth/eqcheck/passed
+synth-ihp-equivalence: build/synth_ihp/eqcheck/passed

@@ -43,5 +43,5 @@ $(handoff_equivalence)/passed: $(HANDOFF_DIR)/$(PNR_DESIGN).v $(SYNTH_RTL) tools
 .PHONY: handoff-equivalence
 handoff-equivalence: $(handoff_equivalence)/passed
 
-.PHONY: place-eqcheck
-place-eqcheck: $(eqplace)/passed
+.PHONY: place-equivalence
+place-equivalence: $(eqplace)/passed

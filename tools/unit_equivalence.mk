@@ -7,7 +7,7 @@ descrambler_rtl := rtl/pxe_descrambler.sv
 descrambler_golden_rtl := tests/cases/descrambler_release_1_2/pxe_descrambler.sv
 descrambler_dir := build/descrambler_eqcheck
 descrambler_lib := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-descrambler_tools := tools/unit_synth.tcl constraints/unit.sdc tools/eqcheck/unit.yaml.in tools/unit_eqcheck.mk
+descrambler_tools := tools/unit_synth.tcl constraints/unit.sdc tools/eqcheck/unit.yaml.in tools/unit_equivalence.mk
 
 # the planted fault: the x^4 tap taken out of the feedback mask 0x39 (x^5 + x^4 + x^3 + 1)
 descrambler_tap := 16'h0039
@@ -83,9 +83,9 @@ $(descrambler_dir)/timing/report.txt: $(descrambler_rtl) $(descrambler_golden_rt
 	done > $@.part
 	mv $@.part $@
 
-.PHONY: descrambler-eqcheck descrambler-eqcheck-fault descrambler-timing
-descrambler-eqcheck: $(descrambler_dir)/unit/eqcheck/passed
-descrambler-eqcheck-fault: $(descrambler_dir)/fault/synth/eqcheck/caught
+.PHONY: descrambler-equivalence descrambler-equivalence-fault descrambler-timing
+descrambler-equivalence: $(descrambler_dir)/unit/eqcheck/passed
+descrambler-equivalence-fault: $(descrambler_dir)/fault/synth/eqcheck/caught
 descrambler-timing: export UNIT_GOAL = speed
 descrambler-timing: $(descrambler_dir)/timing/report.txt
 	cat $<
