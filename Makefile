@@ -13,9 +13,9 @@ include tools/route.mk
 include tools/views.mk
 include scripts/handoff.mk
 include scripts/base_layers.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/netsim.mk
-include tools/unit_eqcheck.mk
+include tools/unit_equivalence.mk
 include tools/rule_read.mk
 include tools/mutant95.mk
 include model/model.mk
@@ -39,8 +39,8 @@ early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-eqcheck descrambler-eqcheck-fault \
-  rule-read-cycle rule-read-cycle-fault mutant95-proof mutant95-proof-fault place-report place-eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
+  rule-read-cycle rule-read-cycle-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
@@ -65,7 +65,7 @@ SIGNOFF_FLAGS ?=
 signoff-run: synth gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/pxe
 
-signoff-scripts: synth-eqcheck synth-ihp-eqcheck gds clock-report clock-report-typical check-floorplan \
+signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
   check-decap-fault compare-abstract compare-abstract-fault
 	$(MAKE) netsim $(routed_netsim)

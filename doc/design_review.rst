@@ -648,7 +648,7 @@ The bench of release 1.2 was run once as it is now locked, by the sign-off comma
      - The plan put the descrambler's LFSR advance at about 6 levels, but the SKP and COM decode, the count of advancing symbols of each lane (full adders in the released layouts) and the 9:1 selection of the advanced state lie on the same path and add about 6 more.
      - minor
      - The whole path is budgeted: the advance as parity trees of the state, the count as a parallel prefix of the lane flags and the selection one-hot. The unit keeps its registers and is proved equal to release 1.2's unit.
-     - placed timing at ss of the first 10 ns netlists; ``make descrambler-eqcheck`` and its fault case (CI)
+     - placed timing at ss of the first 10 ns netlists; the descrambler's equivalence check (``make descrambler-equivalence``) and its fault case (CI)
      - the full adders left the path and the unit is proved equal (run record "First placements at 10 ns"). On the routed layout of 2fa7439 the descrambler's worst path has +0.798 ns at ss in sign-off, and a trigger input is the worst path (run record "Closure at 10 ns")
    * - T3
      - The interface gives every register access the same number of core cycles whatever its address. A register stage on the rule readback alone would make rule reads one cycle longer, and the bench checks the access cycle with ``TX_SEQUENCE`` reads only, so it would not see it.
