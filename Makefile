@@ -72,7 +72,7 @@ signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-
 
 # the SRAM clock pins carry the hold margin of the macro's view as clock uncertainty
 cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
-macro_hold_args = --macro $(sram) --netlist build/synth/pxe.v --top pxe --constraints constraints \
+macro_hold_args = --macro $(sram) --netlist build/synth/pxe.v --top pxe --constraints constraints --limits signoff/pxe100.limits.toml \
   --corner fast=$(cell_libs)ff_n40C_1v95.lib --corner typical=$(cell_libs)tt_025C_1v80.lib \
   --corner slow=$(cell_libs)ss_100C_1v60.lib --mode func --mode shift
 
@@ -123,7 +123,7 @@ compare-abstract-fault:
 # the small views of the release are committed from a build; sign-off's rebuilt check then
 # holds each later build equal to them
 .PHONY: views-commit
-VIEWS_RELEASE ?= views/release-2.0
+VIEWS_RELEASE ?= views/release-2.1
 views-commit: views
 	mkdir -p $(VIEWS_RELEASE)
 	cp build/views/pxe.lef build/views/pxe_*.lib build/views/pxe_func.sdc build/views/pxe_shift.sdc $(VIEWS_RELEASE)/

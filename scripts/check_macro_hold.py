@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 SESSION = r"""
 foreach lib $::env(CHECK_LIBS) {
@@ -76,7 +77,7 @@ def paths(section):
         if not pins:
             raise SystemExit("no capture clock pin in the path:\n" + block)
         pin = pins[-1]
-        line = re.search(r"^\s*(-?\d+\.\d+)\s+\S+\s+clock uncertainty$", required, re.M)
+        line = re.search(r"^\s*(-?\d+\.\d+)\s+\S+\s+(inter-)?clock uncertainty$", required, re.M)
         uncertainty = abs(float(line.group(1))) if line else 0.0
         found.append((pin, uncertainty))
     return found
@@ -110,6 +111,8 @@ def main():
     parser.add_argument("--constraints", required=True, help="folder of the mode SDCs")
     parser.add_argument("--corner", action="append", required=True, help="ROLE=CELL_LIBERTY")
     parser.add_argument("--mode", action="append", required=True)
+    parser.add_argument("--limits", required=True, help="the specification's limits, for the clock's uncertainty")
+    parser.add_argument("--clock", default="clk")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -122,8 +125,18 @@ def main():
     largest = max(abs(value) for value in holds)
     print(f"{len(holds)} hold times in the view, largest magnitude {largest:.4f} ns")
 
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    clocks = limits.get("timing", {}).get("clock", [])
+
     failures = 0
     for mode in args.mode:
+        entry = next((clock for clock in clocks if clock.get("name") in (args.clock, "*")
+                      and mode in clock.get("modes", [mode]) and "uncertainty_ns" in clock), None)
+        if entry is None:
+            print(f"FAIL {mode}: the limits give no uncertainty for {args.clock}")
+            return 1
+        limit_hold, limit_setup = entry["uncertainty_ns"]
         for corner in args.corner:
             role, cell_lib = corner.split("=", 1)
             text = session(args, mode, role, cell_lib)
@@ -141,8 +154,14 @@ def main():
                 uncertainty[side] = (register[0][1], macro)
             clock_hold, macro_hold = uncertainty["min"]
             clock_setup, macro_setup = uncertainty["max"]
-            required = clock_hold + largest * (1.0 - early)
             label = f"{mode} {role}"
+            for side, value, limit in (("hold", clock_hold, limit_hold), ("setup", clock_setup, limit_setup)):
+                if value < limit - 5e-5:
+                    print(f"FAIL {label}: {side} uncertainty {value:.4f} ns at a register, below the limit {limit:g}")
+                    failures += 1
+            clock_hold = max(clock_hold, limit_hold)
+            clock_setup = max(clock_setup, limit_setup)
+            required = clock_hold + largest * (1.0 - early)
             print(f"{label}: early factor {early}, clock hold {clock_hold:.4f} setup {clock_setup:.4f} ns, "
                   f"hold margin needed {required:.4f} ns at {len(clock_pins)} macro clock pins")
             if not clock_pins:

@@ -1,6 +1,6 @@
 #!/bin/sh
 # the margin check must fail on a view with a larger hold time and on constraints that set
-# only hold uncertainty at the macro clock pins
+# only hold uncertainty at the macro clock pins, without the clock-to-clock setup figure
 set -u
 folder=$1
 shift
@@ -24,7 +24,7 @@ grep -q 'hold margin needed 0.1412 ns' "$folder/larger_hold.log" && grep -q '^FA
 echo "macro hold margin case: caught (one hold time made -0.200 ns)"
 
 cp constraints/*.sdc "$folder/constraints/"
-sed -i '/set_clock_uncertainty -setup .* \$pin/d' "$folder/constraints/derates.sdc"
+sed -i '/set_clock_uncertainty -setup .* -from /d' "$folder/constraints/derates.sdc"
 if cmp -s constraints/derates.sdc "$folder/constraints/derates.sdc"; then
   echo "macro hold margin case (hold alone): the setup line was not found"
   exit 1
