@@ -67,7 +67,7 @@ signoff-run: synth gds views
 
 signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
-  check-decap-fault compare-abstract compare-abstract-fault
+  check-decap-fault compare-abstract compare-abstract-fault check-macro-hold check-macro-hold-fault macro-paths
 	$(MAKE) netsim $(routed_netsim)
 
 # the SRAM clock pins carry the hold margin of the macro's view as clock uncertainty
