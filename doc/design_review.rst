@@ -668,3 +668,36 @@ The bench of release 1.2 was run once as it is now locked, by the sign-off comma
      - The integration notes give N = 20 at 100 MHz, with the reset value 32 unchanged. The clock taps are placed from the specification's region table of the released outline.
      - integration notes; clock report by region
      - pacing corrected in the notes and the specification. The taps of the designed clock tree stand at the centres of the region table's boxes of the released outline (run record "Closure at 10 ns")
+
+Findings of the release 2.0 review
+----------------------------------
+
+Release 2.0 was read as landed, with its run records, the constraints and their derates, the clock trunk, the decap and spare stages, the pending list, the pictures and the table against release 1.2, and ``make signoff`` was run once from a clean checkout of 3465a88. Release 2.1 answers the findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - U1
+     - The release run of 2.0 ends SIGNOFF FAIL on the constraint check's items derate/func and derate/shift, because the check reads the SRAM's early cell_check factor below 1 as help, while every hold time of the macro's view is negative and the factor makes each macro hold check harder. The grade is therefore not signed off, although the margin does not need the form that the check misreads.
+     - serious
+     - The early cell_check factor leaves the constraints. Every connected clock pin of the eight macros takes the clock's 50 ps of hold uncertainty plus 0.056 ns times one less the early factor (75.5 ps at ff, 58.1 ps at ss and tt). The setup figure at those pins is kept at 0.38 ns by restating ``clk``'s figure from ``clk`` to ``clk``, because the check reads a setup figure on a pin against every clock's limit. The four tool rows leave tb/pending.
+     - sign-off sdc and slack; ``make macro-paths``; ``make check-macro-hold`` with its two fault cases (CI); ``signoff run --release``
+     - fixed. The constraint check passes 21 of 21 items on the layout of 2fa7439, which the flow builds unchanged with the new constraints, so hold repair added nothing. The worst macro hold path at ff keeps +0.1729 ns with 0.0755 ns of uncertainty, and the worst macro setup path at ss +0.7717 ns with 0.38 ns. With setup set on the pins as well, the check had failed its uncertainty items on ``ring_clk`` (run record "Release 2.1")
+   * - U2
+     - The install check of .ci/run named the synthesis, place and route, simulation and equivalence tools, and the equivalence targets were named after the equivalence tool in the Makefile, the README and this table.
+     - minor
+     - The install check is tools/check_install.sh, which .ci/run calls. The targets are ``synth-equivalence``, ``synth-ihp-equivalence``, ``descrambler-equivalence`` and ``place-equivalence``. Records of earlier runs keep the commands they ran.
+     - reading; CI
+     - fixed; .ci/run names no tool, and CI runs the renamed steps
+   * - U3
+     - The aim of 2.5 ns of clock insertion delay at ss was missed by four attempts that all kept one topology of seven levels (3.271 ns). Taps nearer their sinks, or a tap that drives its region's leaf buffers directly, were not tried.
+     - minor
+     - None in release 2.1, which keeps the layout of release 2.0. A later clock power job tries a structural change.
+     - clock report at ss, tt and ff
+     - open: 3.271 ns at ss on the layout of 2fa7439, listed in the README

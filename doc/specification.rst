@@ -451,7 +451,27 @@ The SRAM macros have a typical view only. Their delays, setup times and hold tim
      - 1.155
      - 0.544 (0.637 x 0.855)
 
-The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's checks are scaled with ``set_timing_derate -cell_check``, the setup times by the late factor and the hold times by the early factor (``-cell_check -early``). Each is the direction that makes its check harder (section "Which Is Used Where" of that article). The macro's hold times are negative, so the early factor brings them closer to zero, and data must stay at a macro pin up to 26 ps longer after the clock at ff (0.056 ns times 1 - 0.544) and 8 ps longer at ss and tt (0.056 ns times 1 - 0.855). Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by those amounts. The sign-off command's constraint check takes any early check factor below 1 as easing the check, which holds only for positive hold times, so its two items on this derate stand in tb/pending as tool rows. ``make check-macro-hold`` reads the macro's view and fails if any hold time is above zero, and its fault case makes one positive. Every figure that rests on these factors is an estimate.
+The factors are set with ``set_timing_derate -cell_delay`` on the macro's library cell at each corner. A derate on the library cell replaces the global one for its instances, which is why the 5% is included in the factors, and the nets to and from the macros keep the global 5%. Library setup and hold times are not scaled by plain derates (reference article "On-chip variation and derates", section "The Derate"), so the macro's setup times are scaled by the late factor with ``set_timing_derate -cell_check -late``.
+
+The hold times are handled as clock uncertainty instead. Every hold time of the macro's view is -0.056 ns, and scaled by the early factor it would come closer to zero, so data would have to stay at a macro pin longer after the clock. That margin is the view's largest hold-time magnitude times one less the early factor:
+
+.. list-table:: Macro hold margin
+   :header-rows: 1
+
+   * - Corner
+     - Early factor
+     - Margin
+     - Hold uncertainty at the macro clock pins
+   * - ss_100C_1v60, tt_025C_1v80
+     - 0.855
+     - 0.056 x (1 - 0.855) = 8.1 ps
+     - 50 + 8.1 = 58.1 ps
+   * - ff_n40C_1v95
+     - 0.544
+     - 0.056 x (1 - 0.544) = 25.5 ps
+     - 50 + 25.5 = 75.5 ps
+
+The sum with the clock's 50 ps is set by ``set_clock_uncertainty -hold`` on every connected clock pin of the eight macros (``clk0`` and ``clk1``, sixteen pins, all on ``clk``), which the constraints find by query. A session without a sign-off corner takes the ff figure. This form is used because the sign-off command's constraint check takes any early check factor below 1 as easing the check, which holds only for positive hold times, while the uncertainty is read for what it is. A figure set on a pin replaces the clock's there for both checks, so setup paths into the macros would take no uncertainty at all. The setup figure cannot go on the pins as well, since the constraint check reads a pin's setup figure against the limit of every clock, ``ring_clk``'s 1.2 ns too. Instead ``clk``'s 0.38 ns is restated from ``clk`` to ``clk`` (``set_clock_uncertainty -setup -from clk -to clk``), which the timer applies ahead of a pin's figure. No path from ``ring_clk`` or from a port reaches a macro input. ``make check-macro-hold`` times every macro input of the synthesized netlist in both modes at the three corners, and fails unless each macro clock pin takes at least the margin above on hold and 0.38 ns on setup. Its fault cases use a view whose hold time is -0.2 ns and constraints without the ``clk``-to-``clk`` line. Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by these margins. Every figure that rests on these factors is an estimate.
 
 Resets
 ------
