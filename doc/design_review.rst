@@ -688,7 +688,7 @@ Release 2.0 was read as landed, with its run records, the constraints and their 
      - serious
      - The early cell_check factor leaves the constraints. Every connected clock pin of the eight macros takes the clock's 50 ps of hold uncertainty plus 0.056 ns times one less the early factor (75.5 ps at ff, 58.1 ps at ss and tt). The setup figure at those pins is kept at 0.38 ns by restating ``clk``'s figure from ``clk`` to ``clk``, because the check reads a setup figure on a pin against every clock's limit. The four tool rows leave tb/pending.
      - sign-off sdc and slack; ``make macro-paths``; ``make check-macro-hold`` with its two fault cases (CI); ``signoff run --release``
-     - fixed. The constraint check passes 21 of 21 items on the layout of 2fa7439, which the flow builds unchanged with the new constraints, so hold repair added nothing. The worst macro hold path at ff keeps +0.1729 ns with 0.0755 ns of uncertainty, and the worst macro setup path at ss +0.7717 ns with 0.38 ns. With setup set on the pins as well, the check had failed its uncertainty items on ``ring_clk`` (run record "Release 2.1")
+     - fixed. The constraint check passes 21 of 21 items on the layout of 2fa7439, which the flow builds unchanged with the new constraints, so hold repair added nothing. The worst macro hold path at ff keeps +0.1729 ns with 0.0755 ns of uncertainty, and the worst macro setup path at ss +0.7717 ns with 0.38 ns. With setup set on the pins as well, the check had failed its uncertainty items on ``ring_clk``. The release run at d987e95 ends SIGNOFF PASS with 31 checks and tb/pending empty (run record "Release 2.1")
    * - U2
      - The install check of .ci/run named the synthesis, place and route, simulation and equivalence tools, and the equivalence targets were named after the equivalence tool in the Makefile, the README and this table.
      - minor

@@ -1,14 +1,14 @@
 Foreshore-PXE integration notes
 ===============================
 
-Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.0 runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
+Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.1, the signed-off 100 MHz grade, runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. Release 1.2 stays the signed-off 80 MHz release. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
 
-Release 2.0 keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Its base layers, clock tree and routing are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of the release 2.0 layout of commit 2fa7439 (run record "Closure at 10 ns"), where a section does not name release 1.2.
+Release 2.1 is the layout of release 2.0 (commit 2fa7439) with the SRAM hold margin held as clock uncertainty at the macro clock pins, and its LEF and Liberty models equal release 2.0's. Both keep the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Their base layers, clock tree and routing are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of the layout of commit 2fa7439 (run records "Closure at 10 ns" and "Release 2.1"), where a section does not name release 1.2.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/, so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
+``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/release-2.1 (each release under its own folder), so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ Hand-off views
      - the routed block with the macros merged
      -
    * - LEF
-     - ``pxe.lef``, also views/pxe.lef
+     - ``pxe.lef``, also in views/release-2.1
      - outline, signal pins, supply pins on met5
      -
    * - Liberty
-     - ``pxe_CORNER.lib``, also in views/
+     - ``pxe_CORNER.lib``, also in views/release-2.1
      - timing model of the ports, with the clock insertion to the port registers
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    * - Netlist
@@ -38,7 +38,7 @@ Hand-off views
      - extracted parasitics of the routed block
      - max RC with the slow corner, nominal with the typical, min RC with the fast
    * - SDC
-     - ``pxe_MODE.sdc``, also in views/
+     - ``pxe_MODE.sdc``, also in views/release-2.1
      - the block's constraints, flat
      - ``func``, ``shift``
    * - IHP reference netlist
@@ -54,7 +54,7 @@ Each file in build/handoff/ begins with a comment line that names the make targe
 
 Each Liberty model is written with one corner loaded, and from constraints without driving cells, so that the chip's own input drivers are not counted twice. The macros have typical timing views only, so the timing figures that involve them are estimates (Foreshore-PXE specification, section Derates). The models' port arcs carry no derates, so the chip applies its own once. They model ``func`` only. The LEF abstract obstructs met1 to met5 over the whole block, with the supply pins on met5.
 
-The SDC of each mode is plain SDC that a timer reads alone with the hand-off netlist, without procedures or variables. scripts/flat_sdc.tcl writes it from the project's constraints, which it reads in a timing session with the routed netlist and the parasitics of all three corners. Every command is written with its values, in the order of the constraint files, and the comments that give the reason for each exception and case analysis are kept. The clocks are propagated. Each port delay keeps its budget as a number and counts from the clock pin of one port register, given by ``-reference_pin``. That register is the one nearest the mean clock arrival at all three corners, so a timer adds its clock arrival at the corner being timed, as sign-off does. The SRAM derates take the factors that bound every corner, since the file serves all three.
+The SDC of each mode is plain SDC that a timer reads alone with the hand-off netlist, without procedures or variables. scripts/flat_sdc.tcl writes it from the project's constraints, which it reads in a timing session with the routed netlist and the parasitics of all three corners. Every command is written with its values, in the order of the constraint files, and the comments that give the reason for each exception and case analysis are kept. The clocks are propagated. Each port delay keeps its budget as a number and counts from the clock pin of one port register, given by ``-reference_pin``. That register is the one nearest the mean clock arrival at all three corners, so a timer adds its clock arrival at the corner being timed, as sign-off does. The SRAM derates take the factors that bound every corner, since the file serves all three, and so the sixteen macro clock pins take the hold uncertainty of ff, 75.5 ps. ``clk``'s setup uncertainty is also given from ``clk`` to ``clk``, so that it holds at those pins, where a pin's figure replaces the clock's.
 
 ``make handoff-check`` reads each hand-off file in a session of its own and fails on a missing file, a read error or any of these mismatches:
 
@@ -230,7 +230,7 @@ A flop made from a spare is not a scan flop and stays out of the chains. In scan
 What the timing models leave out
 --------------------------------
 
-- The SRAM macros have typical timing views only. The block's constraints scale their delays by 2.307 at ss and 0.544 at ff with a 10% margin, so every figure that involves a macro path is an estimate.
+- The SRAM macros have typical timing views only. The block's constraints scale their delays by 2.307 at ss and 0.544 at ff with a 10% margin, and hold the margin of their hold times as clock uncertainty at their clock pins, so every figure that involves a macro path is an estimate.
 - The models' port arcs carry no derates, so the chip applies its own once.
 - The models cover ``func`` only; ``shift`` is given by the flat SDC with the netlist and SPEF.
 - The reset ports' bound in the block's constraints ignores clock latency, while the models' recovery arcs include it.

@@ -10,6 +10,10 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Commit
      - Layout of commit
      - Release run
+   * - 2.1
+     - the commit that adds this section
+     - 2fa7439
+     - ``signoff run signoff/pxe100.toml --release`` at d987e95, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.1")
    * - 2.0, not signed off
      - 5ced7e0
      - 2fa7439
@@ -39,7 +43,67 @@ Each release is rebuilt from its own commit, whose Makefile, configurations and 
 
 Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
 
-Release 2.0 rebuilds from its commit in the same way, with the locked limits of the 100 MHz grade beside it.
+Releases 2.0 and 2.1 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 100 MHz grade signed off. It is the layout of release 2.0 (commit 2fa7439), whose function, targets, views and figures it keeps, with the margin of the SRAM's negative hold times held as clock uncertainty at the macro clock pins in place of an early check derate, which the sign-off constraint check had read as help (design review U1). The flow builds the layout of 2fa7439 byte for byte from the new constraints, so hold repair added nothing.
+
+What changed from release 2.0:
+
+- The early ``-cell_check`` factor on the SRAM leaves the constraints. Every connected clock pin of the eight macros, sixteen in all, takes ``set_clock_uncertainty -hold`` of the clock's 50 ps plus 0.056 ns times one less the early factor, 75.5 ps at ff and 58.1 ps at ss and tt (specification, section Derates). ``clk``'s 0.38 ns setup figure is restated from ``clk`` to ``clk``, so that setup paths into the macros keep it where a pin's figure replaces the clock's. The late ``-cell_check`` factor and the ``-cell_delay`` factors are unchanged.
+- ``make check-macro-hold`` times every macro input of the netlist in both modes at the three corners and holds each clock pin's uncertainty to the margin and to the clock's limits, with two fault cases. ``make macro-paths`` reports the worst macro hold path at ff and setup path at ss of the routed layout: +0.1729 ns with 0.0755 ns of uncertainty and +0.7717 ns with 0.38 ns, as in release 2.0.
+- The layout stages now follow every constraint file that the flow reads, and synthesis keeps its own setup aim on ``clk``-to-``clk`` paths, so its netlist is release 2.0's.
+- The install check of CI stands in tools/, and the equivalence targets have tool-neutral names (design review U2).
+- The flat SDC of each mode carries the pin uncertainty and the ``clk``-to-``clk`` figure. The views are committed under views/release-2.1, and their LEF and Liberty models equal release 2.0's.
+- tb/pending is empty.
+
+Sign-off of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -k signoff SIGNOFF_FLAGS=--record`` at commit fc48746 ended SIGNOFF PASS with 30 checks passed and nothing open, the constraint check with 21 of 21 items, and ``make signoff-scripts`` passed with every fault case caught. The release run, ``signoff run signoff/pxe100.toml --release`` at commit d987e95, ended SIGNOFF PASS with 31 checks passed and tb/pending empty (run record "Release 2.1"). Every figure equals release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ss_100C_1v60, ``func`` and ``shift``
+     - +0.652 ns (``trig_in[2]``), +5.424 ns
+   * - Hold slack, ff_n40C_1v95, both modes
+     - +0.115 ns
+   * - Worst macro paths (``make macro-paths``)
+     - hold +0.1729 ns at ff with 0.0755 ns of uncertainty, setup +0.7717 ns at ss with 0.38 ns
+   * - Clock insertion delay, skew and port registers from their mean at ss (clock report)
+     - 3.271 ns, 0.270 ns, 0.136 ns
+   * - Cells, cell area, wire length
+     - 21,775 synthesized, 384,436 um2, 2,817,511 um
+   * - Static IR drop, fed at the strap ends
+     - 6.13 mV, 0.34%
+   * - Power on the sustained workload
+     - 115.2 mW (92.3 mW in the macros, an estimate)
+   * - Reply and payload cycles
+     - 12 (13 at most) and 128
+   * - IHP and sky130 traces
+     - equal, 96,832 transmit words and 120 capture entries
+   * - Mutants, coverage
+     - 30 of 30, 20 of 20 in control logic; 99.93% of lines, 99.37% of branches
+   * - Spares, decap cells
+     - 433 in 51 islands, reach 247.5 um at most; 34,354 cells, 1,155 pF
+
+Hand-off files of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make handoff`` builds the same set of files as for release 2.0 into build/handoff/, with ``MANIFEST``. The flat SDC of each mode now carries the macro pin uncertainty, and ``make handoff-check`` passed on them and ``make handoff-check-fault`` caught its planted faults (run record "Release 2.1").
+
+Open in release 2.1
+^^^^^^^^^^^^^^^^^^^
+
+- The clock insertion delay at ss misses the aim of 2.5 ns: 3.271 ns after four attempts that kept one topology of seven levels. A structural change is left to a later clock power job (design review U3).
+- The workload arms the CRC-16 error four times, the least its own guard accepts (design review T1).
+- The proof of control mutant 95 leaves out the IHP clock gate cell and rule counts other than 20, and a fault case with rule 17 loaded one edge late ended without an answer.
+- The macros have typical timing views only, so every SRAM path, the macro power and the IR drop are estimates. The sign-off DRC deck does not look inside the macros and checks no density. The model checks leave out what the specification lists under Model check.
 
 Release 2.0
 -----------

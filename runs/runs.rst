@@ -258,3 +258,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 384,436
+   * - :doc:`021-release-2-1`
+     - 2fa7439, record run at fc48746, release run at d987e95
+     - ``signoff run --release``, SIGNOFF PASS with 31 checks and tb/pending empty; the macro hold margin as clock uncertainty; hand-off and CI pass
+     - +0.652
+     - 0
+     - 0.115
+     - 0
+     - 0 (deck)
+     - 384,436
