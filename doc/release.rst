@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 2.1
-     - the commit that adds this section
+     - e9db389
      - 2fa7439
      - ``signoff run signoff/pxe100.toml --release`` at d987e95, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.1")
    * - 2.0, not signed off
