@@ -62,7 +62,7 @@ What changed from release 2.0:
 Sign-off of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``make -k signoff SIGNOFF_FLAGS=--record`` at commit fc48746 ended SIGNOFF PASS with 30 checks passed and nothing open, the constraint check with 21 of 21 items, and ``make signoff-scripts`` passed with every fault case caught. The release run, ``signoff run signoff/pxe100.toml --release`` at commit d987e95, ended SIGNOFF PASS with 31 checks passed and tb/pending empty (run record "Release 2.1"). Every figure equals release 2.0's:
+``make -k signoff SIGNOFF_FLAGS=--record`` at commit fc48746 ended SIGNOFF PASS with 30 checks passed and nothing open, the constraint check with 21 of 21 items, and ``make signoff-scripts`` passed with every fault case caught. The release run, ``signoff run signoff/pxe100.toml --release`` at commit d987e95, ended SIGNOFF PASS with 31 checks passed and tb/pending empty (run record "Release 2.1"). ``make signoff`` from a fresh clone of commit 411e6f0, with build/ and HOME empty, ended the same way in 28 minutes and gave the figures below. Every figure equals release 2.0's:
 
 .. list-table::
    :header-rows: 1

@@ -137,10 +137,17 @@ Hand-off
 
 The flat SDC of each mode, committed under views/release-2.1, carries the hold uncertainty of the sixteen macro clock pins (the ff figure, 0.075536 ns, since the file serves every corner) and ``clk``'s setup figure from ``clk`` to ``clk``. Sign-off's rebuilt check holds the build equal to the committed views (6 of 6 items).
 
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 411e6f0, with build/ and HOME empty and the locked limits beside it, exited 0 after 28 minutes 21 seconds. Sign-off ended SIGNOFF PASS with 31 checks, the record check among them, every own script passed with its fault case caught, and the routed DEF came out byte for byte as that of 2fa7439. Its figures are the README's: setup +0.652 ns (``func``) and +5.424 ns (``shift``) at ss, hold +0.115 ns at ff, 115.2 mW, 6.13 mV, 384,436 um2 of cells, 2,817,511 um of wire, 99.93% of lines and 99.37% of branches, and the clock report's 3.271 ns of insertion delay at ss with 0.270 ns of skew and ports within 0.136 ns.
+
 CI
 --
 
 A clean clone of commit d987e95, with an empty HOME and the locked limits beside it, ran ``.ci/run`` in 9 minutes 4 seconds beside the release run: 16 steps passed, among them the macro hold check and its two fault cases, the renamed equivalence steps, and the early sign-off run, which passes its constraint check now that tb/pending is empty.
+
+A CI run started on a clone whose checkout had not finished found no Makefile, printed "ci: 0 passed, 0 failed" and exited 0. .ci/run now fails when make gives no step list, which was seen on a folder without a Makefile and on one whose step list is empty. At commit f33f8a2 a clean clone with an empty HOME then passed 16 steps in 7 minutes 23 seconds.
 
 Not checked here
 ----------------
