@@ -17,6 +17,7 @@ include tools/equivalence.mk
 include tools/netsim.mk
 include tools/unit_equivalence.mk
 include tools/rule_read.mk
+include tools/ram_clock_gate.mk
 include tools/mutant95.mk
 include model/model.mk
 
@@ -40,7 +41,7 @@ early: place
 
 # what every landing runs
 CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
-  rule-read-cycle rule-read-cycle-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
+  rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
