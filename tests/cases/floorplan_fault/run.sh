@@ -4,14 +4,15 @@ set -u
 placed=$1
 floorplan=$2
 folder=$(dirname "$placed")/fault
+openroad=${OPENROAD:-openroad}
 mkdir -p "$folder"
 
-PLACED_DEF=$placed FAULT_DEF=$folder/placed.def openroad -no_init -exit tests/cases/floorplan_fault/plant.tcl \
+PLACED_DEF=$placed FAULT_DEF=$folder/placed.def $openroad -no_init -exit tests/cases/floorplan_fault/plant.tcl \
   > "$folder/plant.log" 2>&1 || { cat "$folder/plant.log"; exit 1; }
 sed -e 's/^set signal_layers .*/set signal_layers met1-met5/' flow/settings.tcl > "$folder/settings.tcl"
 grep -v -e '^ *- u_script_ram.u_macro_hi ' "$floorplan" > "$folder/floorplan.def"
 
-FLOW_SETTINGS=$folder/settings.tcl PLACED_DEF=$folder/placed.def FLOORPLAN_DEF=$folder/floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl \
+FLOW_SETTINGS=$folder/settings.tcl PLACED_DEF=$folder/placed.def FLOORPLAN_DEF=$folder/floorplan.def $openroad -no_init -exit scripts/check_floorplan.tcl \
   > "$folder/check.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL)' "$folder/check.log"
