@@ -15,7 +15,7 @@ ROUTED_NETLIST ?= $(BASE_LAYERS_WORK)/$(basename $(notdir $(ROUTED_DEF))).v
 
 $(ROUTED_NETLIST): $(ROUTED_DEF) scripts/def_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(ROUTED_DEF) NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_netlist.tcl > $@.log 2>&1 \
+	NETLIST_DEF=$(ROUTED_DEF) NETLIST_OUT=$@ $(PNR_TOOL) -no_init -exit scripts/def_netlist.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
 endif
 
@@ -23,16 +23,16 @@ endif
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb ;
 
 base_layers_env = ROUTED_DEF=$(ROUTED_DEF) ROUTED_NETLIST=$(ROUTED_NETLIST) SPARES_USED=$(SPARES_USED) \
-  SYNTH_RESULTS=$(SPARE_SYNTH_RESULTS) SYNTH_CELLS=$(SPARE_SYNTH_CELLS) OPENROAD=$(OPENROAD)
+  SYNTH_RESULTS=$(SPARE_SYNTH_RESULTS) SYNTH_CELLS=$(SPARE_SYNTH_CELLS) OPENROAD=$(PNR_TOOL)
 
 .PHONY: check-spares check-spares-fault check-decap check-decap-fault
 
 # spare islands and decap cells of the routed layout, each read from the DEF and the netlist
 check-spares: $(ROUTED_DEF) $(ROUTED_NETLIST)
-	CHECK_PART=spares $(base_layers_env) $(OPENROAD) -no_init -exit scripts/check_base_layers.tcl
+	CHECK_PART=spares $(base_layers_env) $(PNR_TOOL) -no_init -exit scripts/check_base_layers.tcl
 
 check-decap: $(ROUTED_DEF) $(ROUTED_NETLIST)
-	CHECK_PART=decap $(base_layers_env) $(OPENROAD) -no_init -exit scripts/check_base_layers.tcl
+	CHECK_PART=decap $(base_layers_env) $(PNR_TOOL) -no_init -exit scripts/check_base_layers.tcl
 
 # an island removed, a spare input left open and a spare output given a load must each fail
 check-spares-fault: $(ROUTED_DEF) $(ROUTED_NETLIST)

@@ -12,6 +12,8 @@ PNR_SRAM_LIB ?= $(sram_lib)
 PNR_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+# shell of the layout checks
+PNR_TOOL ?= $(LAYPNR)
 
 PNR_LEFS = $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(PNR_SRAM_LEF)
 PNR_LIBS = $(PNR_CELL_LIB) $(PNR_SRAM_LIB)
@@ -90,10 +92,10 @@ place: $(PNR_RESULTS)/9_place.odb
 place-report: $(PNR_RESULTS)/reports/place.rpt
 
 check-floorplan: place
-	PLACED_DEF=$(PNR_PLACED) FLOORPLAN_DEF=$(PNR_RESULTS)/1_floorplan.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(PNR_PLACED) FLOORPLAN_DEF=$(PNR_RESULTS)/1_floorplan.def $(PNR_TOOL) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-fault: place
-	./tests/cases/floorplan_fault/run.sh $(PNR_PLACED) $(PNR_RESULTS)/1_floorplan.def
+	OPENROAD=$(PNR_TOOL) ./tests/cases/floorplan_fault/run.sh $(PNR_PLACED) $(PNR_RESULTS)/1_floorplan.def
 
 pnr-clean:
 	rm -rf $(PNR_RESULTS)/[0-9]_* $(PNR_RESULTS)/reports $(PNR_RESULTS)/logs
