@@ -92,7 +92,7 @@ macro-paths: $(PNR_RESULTS)/final.odb scripts/macro_paths.tcl
 	  if [ $$corner = fast ]; then libs="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)"; side=min; else libs="$(PNR_LIBS)"; side=max; fi; \
 	  REPORT_ROLE=$$corner REPORT_PATH=$$side REPORT_LIB_FILES="$$libs" REPORT_DEF=$(PNR_RESULTS)/final.def \
 	  REPORT_SPEF=$(PNR_RESULTS)/final.$$corner.spef REPORT_SDC=constraints/func.sdc \
-	  $(OPENROAD) -no_init -exit scripts/macro_paths.tcl > $(PNR_RESULTS)/reports/macro_paths_$$corner.log 2>&1 \
+	  $(PNR_TOOL) -no_init -exit scripts/macro_paths.tcl > $(PNR_RESULTS)/reports/macro_paths_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PNR_RESULTS)/reports/macro_paths_$$corner.log; exit 1; }; \
 	  sed -n '/^macro paths/,$$p' $(PNR_RESULTS)/reports/macro_paths_$$corner.log; \
 	done

@@ -76,7 +76,7 @@ clock-report: $(PNR_RESULTS)/final.odb scripts/clock_report.tcl
 	for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner REPORT_DEF=$(PNR_RESULTS)/final.def REPORT_SPEF=$(PNR_RESULTS)/final.$$corner.spef \
 	  REPORT_SDC=constraints/$$mode.sdc SLOW_LIB_FILES="$(PNR_LIBS)" FAST_LIB_FILES="$(ROUTE_FAST_LIB) $(PNR_SRAM_LIB)" \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log 2>&1 \
+	  $(PNR_TOOL) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log; exit 1; }; \
 	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(PNR_RESULTS)/reports/clock_$${mode}_$$corner.log; \
 	done; done

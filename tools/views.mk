@@ -101,7 +101,7 @@ clock-report-typical: $(VIEWS_DIR)/$(PNR_DESIGN)_tt_025C_1v80.spef scripts/clock
 	for mode in func shift; do \
 	  CORNER=typical REPORT_DEF=$(PNR_RESULTS)/final.def REPORT_SPEF=$< REPORT_SDC=constraints/$$mode.sdc \
 	  TYPICAL_LIB_FILES="$(call views_cell_lib,tt_025C_1v80) $(PNR_SRAM_LIB)" \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$${mode}_typical.log 2>&1 \
+	  $(PNR_TOOL) -no_init -exit scripts/clock_report.tcl > $(PNR_RESULTS)/reports/clock_$${mode}_typical.log 2>&1 \
 	    || { tail -n 20 $(PNR_RESULTS)/reports/clock_$${mode}_typical.log; exit 1; }; \
 	  echo "mode $$mode"; sed -n '/^clock report/,$$p' $(PNR_RESULTS)/reports/clock_$${mode}_typical.log; \
 	done
