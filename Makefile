@@ -104,6 +104,16 @@ check-power-sources: $(PNR_RESULTS)/final.def
 check-power-sources-fault: $(PNR_RESULTS)/final.def
 	./tests/cases/power_sources_fault/run.sh $(PNR_RESULTS)/final.def
 
+# power of the last sign-off run by cell class, with each SRAM port's selected share
+power_run := build/signoff/pxe
+
+.PHONY: power-classes power-classes-fault
+power-classes:
+	python3 scripts/power_classes.py $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl --report $(power_run)/report.json
+
+power-classes-fault:
+	./tests/cases/power_classes_fault/run.sh $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl
+
 # capacitance of the kit's decap cells at each corner, from the device models
 .PHONY: decap-capacitance
 decap-capacitance:
