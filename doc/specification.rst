@@ -57,7 +57,7 @@ Units
 
 The estimates add to 36,000 cells at an average of 12.5 um2, scan flops included. ``RULES`` started at 16 and was set within 8 to 20 after the first synthesis, to the value whose count lies nearest 36,000. That is 20, with 21,247 cells and 239,123 um2 of standard cells (run record "First synthesis and the rule count"). The design is 41% below the estimate, because the units came out smaller than planned. Each rule is a working match rule, and no logic is added for size.
 
-Clock gates are instantiated in the RTL through ``pxe_clock_gate`` on the rule banks (one gate a rule), the configuration registers, the counters and the capture formatting registers. Synthesis infers none. On sky130 the gate is sky130_fd_sc_hd__sdlclkp, and on IHP sg13g2_slgcp_1. The test enable of each gate is ``scan_en``.
+Clock gates are instantiated in the RTL through ``pxe_clock_gate`` on the rule banks (one gate a rule), the configuration registers, the counters, the capture formatting registers, the receive unit's header and link command registers, and the readback registers of the sequencer and the transmit builder. Synthesis infers none. On sky130 the gate is sky130_fd_sc_hd__sdlclkp, and on IHP sg13g2_slgcp_1. The test enable of each gate is ``scan_en``.
 
 Data path
 ---------
@@ -294,13 +294,13 @@ Clocks
    * - ``clk``
      - 10 ns
      - pin at the south edge, in the middle of the south row's centre gap
-     - about 6,500 registers, the 48 clock gates and the 16 clock pins of the eight macros
+     - about 6,500 registers, the 54 clock gates and the 16 clock pins of the eight macros
    * - ``ring_clk``
      - 40 ns
      - pin at the north edge, in the middle of the north row's centre gap
      - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 100 um, which in the sparse band gives about eight sinks a leaf where 40 um gave three, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see at most 114 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 48 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
+The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 100 um, which in the sparse band gives about eight sinks a leaf where 40 um gave three, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see at most 114 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 54 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
 
 The insertion delay is set by the number of levels, not by the wires: a level of the tree costs 0.35 to 0.65 ns at ss whatever its wire, and the path from the pin to a register of the largest region has seven (root, branch, tap, three builder levels and the leaf). The aim of 2.5 ns needs five. The run record "Closure at 10 ns" gives the insertion delay and skew at ss, tt and ff on three layouts, with the builder's tree and with four versions of the trunk.
 
