@@ -134,7 +134,7 @@ compare-abstract-fault:
 # the small views of the release are committed from a build; sign-off's rebuilt check then
 # holds each later build equal to them
 .PHONY: views-commit
-VIEWS_RELEASE ?= views/release-2.1
+VIEWS_RELEASE ?= views/release-2.2
 views-commit: views
 	mkdir -p $(VIEWS_RELEASE)
 	cp build/views/pxe.lef build/views/pxe_*.lib build/views/pxe_func.sdc build/views/pxe_shift.sdc $(VIEWS_RELEASE)/

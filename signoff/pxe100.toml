@@ -35,15 +35,15 @@ output_ns = [0.0, 5.0]
 
 # the small views of release 2.1, committed by make views-commit
 [[rebuilt]]
-committed = "views/release-2.1/pxe.lef"
+committed = "views/release-2.2/pxe.lef"
 built = "build/views/pxe.lef"
 
 [[rebuilt]]
-committed = "views/release-2.1/pxe_*.lib"
+committed = "views/release-2.2/pxe_*.lib"
 built = "build/views/pxe_*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.1/pxe_*.sdc"
+committed = "views/release-2.2/pxe_*.sdc"
 built = "build/views/pxe_*.sdc"
 
 [[timing.macro_pin]]
