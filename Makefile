@@ -68,8 +68,10 @@ signoff-run: synth gds views
 
 signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
-  check-decap-fault compare-abstract compare-abstract-fault check-macro-hold check-macro-hold-fault macro-paths
+  check-decap-fault compare-abstract compare-abstract-fault check-macro-hold check-macro-hold-fault macro-paths \
+  ram-clock-gate ram-clock-gate-fault
 	$(MAKE) netsim $(routed_netsim)
+	$(MAKE) power-classes power-classes-fault
 
 # the SRAM clock pins carry the hold margin of the macro's view as clock uncertainty
 cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
