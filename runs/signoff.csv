@@ -34,16 +34,16 @@ pxe-eco,wire_length_um,2.82318e+06
 pxe100,bench_payload_cycles,128
 pxe100,bench_reply_cycles,12
 pxe100,bench_ring_service_cycles,55
-pxe100,cell_area_um2,384436
+pxe100,cell_area_um2,373602
 pxe100,core_area_um2,5.4661e+06
 pxe100,die_area_um2,5.57308e+06
-pxe100,excepted_endpoints,8422
+pxe100,excepted_endpoints,8430
 pxe100,exceptions,10
-pxe100,hold_slack_ns,0.114904
+pxe100,hold_slack_ns,0.120777
 pxe100,max_delays_ns,10
 pxe100,period_ns,10
-pxe100,power_mw,115.157
-pxe100,setup_slack_ns,0.651776
-pxe100,synth_cells,21775
-pxe100,timed_endpoints,32007
-pxe100,wire_length_um,2.81751e+06
+pxe100,power_mw,68.8107
+pxe100,setup_slack_ns,0.772704
+pxe100,synth_cells,21443
+pxe100,timed_endpoints,32055
+pxe100,wire_length_um,2.79356e+06
