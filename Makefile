@@ -18,6 +18,7 @@ include tools/netsim.mk
 include tools/unit_equivalence.mk
 include tools/rule_read.mk
 include tools/ram_clock_gate.mk
+include tools/seq_opcode.mk
 include tools/mutant95.mk
 include model/model.mk
 
@@ -41,7 +42,7 @@ early: place
 
 # what every landing runs
 CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
-  rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
+  rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
@@ -69,7 +70,7 @@ signoff-run: synth gds views
 signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-report-typical check-floorplan \
   check-floorplan-fault check-power-sources check-power-sources-fault check-spares check-spares-fault check-decap \
   check-decap-fault compare-abstract compare-abstract-fault check-macro-hold check-macro-hold-fault macro-paths \
-  ram-clock-gate ram-clock-gate-fault
+  ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault
 	$(MAKE) netsim $(routed_netsim)
 	$(MAKE) power-classes power-classes-fault
 
