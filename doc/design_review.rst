@@ -700,4 +700,31 @@ Release 2.0 was read as landed, with its run records, the constraints and their 
      - minor
      - None in release 2.1, which keeps the layout of release 2.0. A later clock power job tries a structural change.
      - clock report at ss, tt and ff
-     - open: 3.271 ns at ss on the layout of 2fa7439, listed in the README
+     - open: release 2.2 builds taps near their sinks that drive the leaf buffers directly (four levels to an ungated register, five to a gated one), and its mean insertion delay at ss is 3.114 ns, against 3.271 ns, with 0.413 ns of skew and the port registers within 0.182 ns of their mean. The root stage, the long branch wires and the gated branches hold it above 2.5 ns (run record "Release 2.2"). Listed in the README
+
+Findings of the release 2.1 review
+----------------------------------
+
+Release 2.1 was read as landed, with its run record, the constraints, the margin check and its fault cases, the tool-neutral names, CI and the table against release 2.0, and ``make signoff`` was run once from a clean checkout of e245e21. Sign-off's power of that run, summed by cell class from its per-instance table, and its activity gave V1. These V cases are not those of the review of the later changes above. Release 2.2 answers the findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1
+     - Of the 115.2 mW of the sustained workload, 48.0 mW is the 6 mW a macro that the requirements count and 44.3 mW the SRAM view's clock-pin energy, 13.8 pJ an edge at each of the 16 clock pins in every cycle, charged whether the port is selected or not. The workload selects template port A in 3.4% of its cycles and every other port in under 0.2%.
+     - minor (power)
+     - Each macro port's clock is gated in the sky130 wrapper by its select for the coming edge, test enable on ``scan_en``, with no stage added to the reply path. The IHP wrapper gates its single macro clock by either select. Six register groups on the ungated clock that load under one rare enable get clock gates of their own. The clock tree has another structure (U3).
+     - sign-off power and its per-instance table (``make power-classes``); the trace comparison; ``make ram-clock-gate`` with its fault case (CI); sign-off slack with the gating checks; ``make macro-paths``
+     - fixed: 68.81 mW against the limits' 80 mW, with the reply latency and the traces unchanged (run record "Release 2.2")
+   * - V2
+     - The project's own layout checks ran in the open tool although the place and route tool takes the same commands, and the tools notes named no failure that made the open tool stand in.
+     - minor
+     - The floorplan, spare and decap checks with their fault cases, the clock reports and the macro path report run in the place and route tool. Its figures on the layout of release 2.1 were within 2 ps of the open tool's, which the tools notes record. The layout pictures stay in the open tool, which alone draws them.
+     - reading; CI (floorplan check and its fault case)
+     - fixed

@@ -1,14 +1,14 @@
 Foreshore-PXE integration notes
 ===============================
 
-Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.1, the signed-off 100 MHz grade, runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. Release 1.2 stays the signed-off 80 MHz release. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
+Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.2, the signed-off 100 MHz grade, runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. Release 1.2 stays the signed-off 80 MHz release. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
 
-Release 2.1 is the layout of release 2.0 (commit 2fa7439) with the SRAM hold margin held as clock uncertainty at the macro clock pins, and its LEF and Liberty models equal release 2.0's. Both keep the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 takes the new abstract without a floorplan change. Their base layers, clock tree and routing are new. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of the layout of commit 2fa7439 (run records "Closure at 10 ns" and "Release 2.1"), where a section does not name release 1.2.
+Release 2.2 has new base layers, clock tree and routing, with the SRAM port clocks gated, and takes 68.8 mW on the sustained workload where release 2.1 took 115.2 mW. It keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 or 2.1 takes the new abstract without a floorplan change. Release 2.1 is the layout of release 2.0 (commit 2fa7439) with the SRAM hold margin held as clock uncertainty at the macro clock pins. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of release 2.2 (run record "Release 2.2"), where a section does not name another release.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/release-2.1 (each release under its own folder), so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
+``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/release-2.2 (each release under its own folder), so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ Hand-off views
      - the routed block with the macros merged
      -
    * - LEF
-     - ``pxe.lef``, also in views/release-2.1
+     - ``pxe.lef``, also in views/release-2.2
      - outline, signal pins, supply pins on met5
      -
    * - Liberty
-     - ``pxe_CORNER.lib``, also in views/release-2.1
+     - ``pxe_CORNER.lib``, also in views/release-2.2
      - timing model of the ports, with the clock insertion to the port registers
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    * - Netlist
@@ -38,7 +38,7 @@ Hand-off views
      - extracted parasitics of the routed block
      - max RC with the slow corner, nominal with the typical, min RC with the fast
    * - SDC
-     - ``pxe_MODE.sdc``, also in views/release-2.1
+     - ``pxe_MODE.sdc``, also in views/release-2.2
      - the block's constraints, flat
      - ``func``, ``shift``
    * - IHP reference netlist
@@ -109,7 +109,7 @@ Supply
 
 The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 2.0 at 100 MHz, with 6 mW for each macro and the power of the sustained workload (118.0 mW in all, 92.3 mW of it an estimate for the macros), the static drop inside the block is 6.17 mV on ``VPWR`` and 5.95 mV on ``VGND``, 0.34% and 0.33% of the supply, against the specification's 3% a rail. Release 1.2 at 80 MHz dropped 5.52 and 5.34 mV. The block takes about a ninth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%.
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 2.2 at 100 MHz, with 6 mW for each macro and the power of the sustained workload (68.8 mW in all, 48.4 mW of it an estimate for the macros), the static drop inside the block is 3.31 mV on ``VPWR`` and 3.19 mV on ``VGND``, 0.18% of the supply, against the specification's 3% a rail. Release 2.1 dropped 6.13 mV, and release 1.2 at 80 MHz 5.52 and 5.34 mV. The block takes about a sixteenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. A workload that selects the memories more often draws more (section Gated SRAM clocks).
 
 Clocks and resets
 -----------------
@@ -118,7 +118,7 @@ Clocks and resets
 
 ``ring_clk`` is asynchronous to ``clk``, and the block needs no phase relation between them. The block is timed with ``clk`` at 10 ns and ``ring_clk`` at 40 ns, with a setup uncertainty of 0.38 ns on ``clk`` and 1.2 ns on ``ring_clk`` and a hold uncertainty of 0.05 ns on both, and the chip's clock sources must keep their jitter within these.
 
-.. list-table:: Insertion delay, mean arrival at the registers from the clock pin, skew over the registers, and the largest distance of a port register from the mean (project's clock report, extracted wires, release 2.0)
+.. list-table:: Insertion delay, mean arrival at the registers from the clock pin, skew over the registers, and the largest distance of a port register from the mean (project's clock report, extracted wires, release 2.2)
    :header-rows: 1
 
    * - Clock
@@ -126,15 +126,24 @@ Clocks and resets
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.271 ns, skew 0.270 ns, ports 0.136 ns
-     - 1.783 ns, skew 0.145 ns, ports 0.085 ns
-     - 1.177 ns, skew 0.106 ns, ports 0.061 ns
+     - 3.114 ns, skew 0.413 ns, ports 0.182 ns
+     - 1.694 ns, skew 0.218 ns, ports 0.082 ns
+     - 1.117 ns, skew 0.162 ns, ports 0.058 ns
    * - ``ring_clk``
-     - 1.102 ns, skew 0.009 ns, ports 0.004 ns
-     - 0.608 ns, skew 0.006 ns, ports 0.003 ns
-     - 0.410 ns, skew 0.004 ns, ports 0.002 ns
+     - 1.072 ns, skew 0.005 ns, ports 0.002 ns
+     - 0.592 ns, skew 0.003 ns, ports 0.001 ns
+     - 0.398 ns, skew 0.003 ns, ports 0.001 ns
 
-The ``clk`` tree of release 2.0 has a trunk from the pin up the south centre gap and a tap at the centre of each region (Foreshore-PXE specification, section Clocks). Its insertion delay at ss is 0.35 ns below release 1.2's 3.623 ns, and the macro clock pins arrive between 3.157 and 3.376 ns, among their read flops. The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner. A chip that balanced its own registers to release 1.2's insertion must move them 0.35 ns earlier at ss (0.20 ns at tt, 0.14 ns at ff), or read the new models.
+The ``clk`` tree of release 2.2 has branch buffers at the hub, taps near their sinks and leaf buffers (Foreshore-PXE specification, section Clocks). Its insertion delay at ss is 0.157 ns below release 2.1's 3.271 ns, and the macro clock pins arrive between 2.935 and 3.164 ns, among their read flops. The Liberty models carry these arrivals into their port arcs, so a chip timer that reads them sees the block's clock insertion at each corner. A chip that balanced its own registers to release 2.1's insertion must move them 0.157 ns earlier at ss (0.089 ns at tt, 0.060 ns at ff), or read the new models.
+
+Gated SRAM clocks
+-----------------
+
+Each of the 16 macro clock pins sits behind a clock gate of its own (sky130_fd_sc_hd__sdlclkp_4 beside the pin), enabled by its port's select for the coming edge, so a macro sees a clock edge only in a cycle in which its port is accessed, and in every cycle of scan shift. The block's ``clk`` pin drives one clock buffer, as before, and the gates are inside the block's tree and its insertion delay.
+
+The chip's power estimate must therefore follow the workload. The macros' view charges 13.81 pJ for each edge at a running clock pin, so a memory port (two pins) costs 5.52 mW at 100 MHz when it is selected in every cycle and nothing when it is not. The sustained workload selects the ports in 4.0% of their cycles in all, and the block then takes 68.8 mW, 48 mW of it the 6 mW a macro that the requirements count. A workload with the sum s of the eight ports' selected shares takes about 68.8 + 5.52 x (s - 0.04) mW, so 113 mW with every port selected in every cycle, and the 80 mW of the grade's limits hold while s stays below about 2.07. In scan shift at 25 MHz every gate is open and the macro clock pins take 11.0 mW. The figures rest on the SRAM's typical-only view and are estimates.
+
+The chip's clock tree sees the same load at the ``clk`` pin whatever the gates do. The clock network inside the block takes 9.35 mW on the sustained workload (release 2.1: 9.73 mW), most of it in the buffers that run in every cycle, so a chip clock power estimate may take that figure at 100 MHz and scale it with the frequency.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 
@@ -155,9 +164,9 @@ In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` ar
 Spare cells and decoupling
 --------------------------
 
-The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures. The figures below are those of release 2.0 (run record "Closure at 10 ns").
+The base layers hold spare gates and flops for a logic fix made in metal alone, and decap cells that hold the supply between the straps. The Foreshore-PXE specification, sections Spare cells and Decoupling, gives their design, and the run record "Spare cells and decoupling" their figures. The figures below are those of release 2.2 (run record "Release 2.2").
 
-The spares stand in 51 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. The five islands with the most logic within their reach (16, 23, 25, 29 and 30, over the receive, matcher, capture and registers logic) hold a second ``inv``, ``nand2``, ``aoi21``, ``buf`` and ``dff``. There are 433 spares and 51 tie cells in all, 1.99% of the synthesized cells, and the farthest logic cell lies 247.5 um from an island. Release 1.2 had 428 spares in the same 51 places, with a second set in four islands.
+The spares stand in 55 islands, each with one of every type (``inv``, ``nand2``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff``) and a tie cell. There are 440 spares and 55 tie cells in all, 2.05% of the synthesized cells, and the farthest logic cell lies 243.3 um from an island. Release 2.1 had 433 spares in 51 islands, with a second set in five.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +178,11 @@ The spares stand in 51 islands, each with one of every type (``inv``, ``nand2``,
      - 33
      - five rows 225.34 um apart, the outer ones at the band's edges, 493.27 um apart along a row, alternate rows offset by half that
    * - South readback channel
-     - 7
-     - along its middle, 433.6 um apart, one at the core's centre line
+     - 9
+     - seven along its middle, 433.6 um apart, one at the core's centre line, and one at each end on the macros' side
    * - North readback channel
-     - 7
-     - along its middle, 433.9 um apart, one at the core's centre line
+     - 9
+     - seven along its middle, 433.9 um apart, one at the core's centre line, and one at each end on the macros' side
    * - Gaps between macros
      - 4
      - at the middle of the west and east gaps of each row (the centre gaps' cells are reached from the band and channel islands)
@@ -182,12 +191,12 @@ Every logic cell lies within 250 um (Manhattan) of the centre of an island. ``ma
 
 A spare is ``spare_iNN_TYPE_K``, its island's tie cell ``spare_iNN_tie_0`` (sky130_fd_sc_hd__conb_1) and the tie net ``spare_iNN_low``. Every input of a spare is on that net, outputs are open, and the flops (sky130_fd_sc_hd__dfrtp_2) have clock, data and reset tied low, so they are held in reset, off the clock tree and out of the scan chains. A metal-only change takes the spares of the island nearest the fix, disconnects the inputs it needs from the tie net, connects them and the output to the fix's nets, and reroutes only metal and vias. A high input is taken from the tie cell's HI pin, which is open. A register bit made from a spare flop is not in a scan chain. The change lists the spares it uses, one name a line, and ``make check-spares SPARES_USED=FILE`` leaves them out of the tie and load rules. Every spare, tie cell and tie net is dont_touch in the layout database, so repair and resizing leave them alone.
 
-The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,155 pF between the rails in 34,354 cells, 492 pF of it beside the clock buffers and clock gates and 663 pF over the logic in order of its density, each region's share inside the region. Releases 1.1 and 1.2 had 1,212 pF, a budget from the power of release 1.0. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
+The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,015 pF between the rails in 30,328 cells, 464 pF of it beside the clock buffers and clock gates and 551 pF over the logic in order of its density, each region's share inside the region. The budget follows the power of release 2.2. Releases 2.0 and 2.1 had 1,155 pF, and releases 1.1 and 1.2 1,212 pF. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
 
 Metal-only changes
 ------------------
 
-Release 2.0 has base layers of its own, and every one of its 433 spares is free. A metal-only change on them takes the steps given at the end of this section. Their figures come from release 1.2, the first metal-only change, made on the base layers of release 1.1, which the rest of the section describes. Release 2.0 builds ``CONTROL`` bit 2 from the RTL, with the same function at the ports, so the note below on writing ``CONTROL`` back holds for it as well.
+Releases 2.0 and 2.2 have base layers of their own, and every one of release 2.2's 440 spares is free. A metal-only change on them takes the steps given at the end of this section. Their figures come from release 1.2, the first metal-only change, made on the base layers of release 1.1, which the rest of the section describes. Releases 2.0 to 2.2 build ``CONTROL`` bit 2 from the RTL, with the same function at the ports, so the note below on writing ``CONTROL`` back holds for it as well.
 
 Release 1.2 adds ``CONTROL`` bit 2, a one-shot CRC-16 error: written with 1, it inverts bit 10 of the CRC-16 field of the next header packet sent, and it clears itself as that header's word 2 goes onto the bus (Foreshore-PXE interface, section CRC-16 error). Software that writes ``CONTROL`` back from an earlier read must clear bit 2, or it arms the error again. The register map is otherwise unchanged, and with the bit never set the block behaves as release 1.1.
 
@@ -220,7 +229,7 @@ The change rewires 15 spares of islands 25, 32, 33 and 34 (Foreshore-PXE specifi
 A metal-only change uses a spare flop in these steps:
 
 1. Take the island nearest the flop's loads that still has a ``dff``.
-2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used. In release 2.0 a leaf below a region's tap is named ``clknet_leaf_N_clknet_tap_REGION``, and a leaf below a clock gate carries the name of the gate's net, and each leaf drives about eight sinks within 100 um.
+2. Choose a leaf of the existing clock tree near the island whose sinks are registers of the same unit. A leaf that drives a clock gate has an earlier arrival than a register leaf, and is not used. In release 2.2 a leaf is the buffer ``clk_leaf_REGION_N`` on the net ``clknet_leaf_REGION_N``, below a register clock gate ``clk_gated_leaf_REGION_G_N``, and each leaf drives at most 16 registers within 100 um, about seven on average.
 3. Move the flop's clock, data and reset pins off the island's tie net, and connect them to the leaf, to the data and to the nearest branch of the reset tree of the same domain.
 4. Route the leaf net again with the change's nets, and read the leaf's slew and the arrival of its other sinks at ss. In release 1.2 the leaf of ``match_enable``, 138 um from island 25, went from 0.072 to 0.187 ns of slew and its two registers arrived 106 ps later. The two leaves of the transmit builder, 13 and 14 um from their islands, moved by 24 and 14 ps (run record "Metal-only change").
 5. List the flop in the change's used list, and in the frozen check's exceptions as a new sink of the clock tree.

@@ -10,6 +10,10 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Commit
      - Layout of commit
      - Release run
+   * - 2.2
+     - RELEASE_COMMIT
+     - d93f7d3
+     - ``signoff run signoff/pxe100.toml --release`` at d93f7d3, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.2")
    * - 2.1
      - e9db389
      - 2fa7439
@@ -43,7 +47,24 @@ Each release is rebuilt from its own commit, whose Makefile, configurations and 
 
 Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
 
-Releases 2.0 and 2.1 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte.
+Releases 2.0 to 2.2 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte. The release run of 2.2 ran in a worktree of commit d93f7d3 with an empty build folder, after ``make synth gds views`` there. Release 2.2's locked limits hold the power goal of 80 mW, which release 2.1's did not, so release 2.1 is rebuilt with the limits that it was released with.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 100 MHz grade with its power recovered, on new base layers of release 1.2's outline, pins and macro placement. Sign-off's power on the sustained workload falls from 115.16 to 68.81 mW, under the 80 mW that the limits now hold (design review V1).
+
+What changed from release 2.1:
+
+- Each port of each SRAM macro has its clock gated in the sky130 wrapper by the port's select for the coming edge, test enable on ``scan_en``. The SRAM view's clock-pin energy falls from 44.19 to 0.22 mW on the workload. The IHP wrapper gates its single macro clock by either select. No stage is added to the reply path, and the reply latency and the traces equal the IHP reference. ``make ram-clock-gate`` runs the gated wrapper against an ungated one on the kit's models with a fault case, in CI.
+- Six register groups that load under one rare enable (416 flops in ``pxe_rx_header``, ``pxe_seq`` and ``pxe_tx``) have clock gates of their own. The registers' power falls from 9.95 to 8.35 mW.
+- The ``clk`` tree has taps near their sinks that drive the leaf buffers directly, and the SRAM gates stand at the leaf level (design review U3). Mean insertion delay at ss 3.114 ns (3.271 ns), skew 0.413 ns, port registers within 0.182 ns of their mean. The aim of 2.5 ns stays open.
+- Spare islands stand at the ends of the readback channels too: 440 spares in 55 islands, the farthest logic cell 243.3 um away. The decap budget is derived again from the new power, 1,015 pF, and held by region.
+- The layout checks and reports of the project run in the place and route tool (design review V2), and ``make macro-paths`` also reports the gating checks of the SRAM gates: +1.82 ns at ss and +0.73 ns at ff.
+- The views are committed under views/release-2.2. The outline and pins equal release 1.2's, and the port timing of the Liberty models changes with the new tree.
+- tb/pending is empty.
+
+The figures are those of ``make -k signoff SIGNOFF_FLAGS=--record`` at 646d57e and of the release run (run record "Release 2.2"): setup +0.773 ns in ``func`` and +4.586 ns in ``shift`` at ss, hold +0.121 ns at ff, IR drop 3.31 mV (0.18%), 21,443 synthesized cells, 373,602 um2 of cells and 2,793,563 um of wire. Open: the insertion delay aim, T1, the scope of the mutant 95 proof, control mutant 104 of the sign-off draw, which the locked bench does not catch and the own test ``make seq-opcode`` does, the IHP gate covered by the traces alone, and the SRAM's typical-only view, on which the power, the IR drop and every SRAM path are estimates.
 
 Release 2.1
 -----------

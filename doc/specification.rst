@@ -57,7 +57,7 @@ Units
 
 The estimates add to 36,000 cells at an average of 12.5 um2, scan flops included. ``RULES`` started at 16 and was set within 8 to 20 after the first synthesis, to the value whose count lies nearest 36,000. That is 20, with 21,247 cells and 239,123 um2 of standard cells (run record "First synthesis and the rule count"). The design is 41% below the estimate, because the units came out smaller than planned. Each rule is a working match rule, and no logic is added for size.
 
-Clock gates are instantiated in the RTL through ``pxe_clock_gate`` on the rule banks (one gate a rule), the configuration registers, the counters, the capture formatting registers, the receive unit's header and link command registers, and the readback registers of the sequencer and the transmit builder. Synthesis infers none. On sky130 the gate is sky130_fd_sc_hd__sdlclkp, and on IHP sg13g2_slgcp_1. The test enable of each gate is ``scan_en``.
+Clock gates are instantiated in the RTL through ``pxe_clock_gate`` on the rule banks (one gate a rule), the configuration registers, the counters, the capture formatting registers, the receive unit's header and link command registers, and the readback registers of the sequencer and the transmit builder, and in the kit wrappers on the SRAM port clocks (section Memories). Synthesis infers none. On sky130 the gate is sky130_fd_sc_hd__sdlclkp, and on IHP sg13g2_slgcp_1. The test enable of each gate is ``scan_en``.
 
 Data path
 ---------
@@ -207,6 +207,8 @@ A 64-bit script or template entry is written whole. A ring write to the even add
 
 A read of word 0 of a capture entry loads the whole 128-bit entry into the readback register of ``pxe_cap``, which only a word 0 read reloads, and which serves words 1 to 3. An entry read in that order is never torn by a capture write between the ring accesses.
 
+Each port of each macro has a clock of its own. On sky130 the wrapper gates it with ``pxe_clock_gate`` (sky130_fd_sc_hd__sdlclkp), enabled by the port's select for the coming edge (``a_enable`` for port A, ``b_enable`` for port B) with ``scan_en`` as the test enable, so a macro clock pin rises only at the end of a cycle in which its port is selected, and in every cycle of scan shift. The SRAM view charges each clock edge in full whether the port is selected or not, so a stopped clock is the only saving (section Power). Between accesses a gated port's read data hold the last word read, where the kit's model of an ungated macro makes them unknown after each clock edge. Every owner takes read data only in the cycle after its read, so no trace changes. On IHP the single macro clock is gated by the OR of both selects. A gate stands beside its macro's clock pin, at the level of the tree's leaf buffers (section Clocks), so its enable is timed as a gating check against a clock that arrives one leaf buffer earlier than the macro pin. The template port B select, which waits for the reply path's read decision, has the least slack into its gates, +1.82 ns at ss in release 2.2 (run record "Release 2.2").
+
 The template read on the reply path gets half a period on sky130, because the macro drives its read data after the falling edge. The macros have typical timing views only, so their delays are scaled for each corner (section Derates), and the read budget is derived under Sizes and margins.
 
 Ring
@@ -294,15 +296,38 @@ Clocks
    * - ``clk``
      - 10 ns
      - pin at the south edge, in the middle of the south row's centre gap
-     - about 6,500 registers, the 54 clock gates and the 16 clock pins of the eight macros
+     - about 5,600 registers, the 54 register clock gates, and the 16 SRAM port clock gates, each in front of one macro clock pin
    * - ``ring_clk``
      - 40 ns
      - pin at the north edge, in the middle of the north row's centre gap
      - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
-The ``clk`` tree has a trunk of the project's own, written by the clock tree script (flow/clock_trunk.tcl), with the tree builder below its taps (review finding Q1). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. At the hub, one branch buffer for each region drives a long wire to that region's tap, a sky130_fd_sc_hd__clkbuf_16 at the centre of the region's box in the table of section Regions. The registers of a region are sinks of its tap, and registers outside the fences and the macro clock pins join the nearest tapped region, so each macro pin is a sink of the register tree beside its read flops. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The clock gates of a region hang on a branch buffer of their own at the hub, one level above the taps, since each gate adds a level before its registers. The script sizes each trunk, branch and tap buffer to the smallest clock buffer that holds its slew to the tree's aim. The tree builder then builds a tree below each tap and each clock gate, and the whole ``ring_clk`` tree. Its leaf clusters hold at most 16 sinks within 100 um, which in the sparse band gives about eight sinks a leaf where 40 um gave three, and it aims at 0.3 ns of slew at ss on register clock pins, which takes fewer levels than 0.2 ns; the register clock pins then see at most 114 ps at tt, against sign-off's 150 ps. The builder's root buffer below each tap is removed and the tap drives its loads, which saves a level. The nets of the trunk and branches are routed on met3 and met4 with double spacing, and the upper half of the builder's levels with a non-default rule, except below the clock gates. The branches reach their sinks at different times, the gated ones earliest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early branch until the middle of its sinks' arrivals at ss is nearest to that of the latest branch. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the trunk's long wires come out different from their estimate. The 54 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, which the clock tree stage resizes to sky130_fd_sc_hd__sdlclkp_4 before the tree is built, so that each gate drives the first level of its branch.
+The ``clk`` tree is the project's own, written by the clock tree script (flow/clock_trunk.tcl) from the data flow and the placed sinks (review findings Q1 and U3). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. Every register clock then passes four buffers, which are the whole tree:
 
-The insertion delay is set by the number of levels, not by the wires: a level of the tree costs 0.35 to 0.65 ns at ss whatever its wire, and the path from the pin to a register of the largest region has seven (root, branch, tap, three builder levels and the leaf). The aim of 2.5 ns needs five. The run record "Closure at 10 ns" gives the insertion delay and skew at ss, tt and ff on three layouts, with the builder's tree and with four versions of the trunk.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stands
+     - Drives
+   * - Root
+     - beside the ``clk`` pin
+     - the trunk wire to the hub and every branch buffer there
+   * - Branch
+     - at the hub, a little way towards its loads
+     - up to 4 taps, or up to 4 register clock gates, within 800 um
+   * - Tap
+     - at the middle of its loads, in the region of its registers
+     - up to 12 leaf buffers and SRAM clock gates within 600 um
+   * - Leaf
+     - at the middle of its registers
+     - up to 16 registers within 100 um
+
+The sinks of a tap are found by region (section Regions): registers outside the fences and the SRAM clock gates join the nearest region that holds registers. The leaves and taps are formed by halving the box of a region's sinks at the median along its longer side until each part meets its count and size. A register clock gate is moved to the middle of its registers, with a buffer beside it that drives their leaves, so a gated register passes root, branch, clock gate, buffer and leaf. An SRAM clock gate stands beside its macro's clock pin and is a load of a tap, where a leaf buffer would be, so the macro pins arrive with the register pins of their tap. A separate macro tree would move the macros' clocks away from their read flops, and that skew comes out of the half-period template read. The script sizes every buffer to the smallest clock buffer (clkbuf_4, clkbuf_8 or clkbuf_16) that holds its slew at ss to 0.3 ns, a leaf to 0.2 ns, since routing adds to a leaf's estimate and its slew is the register pins', which sign-off holds to 150 ps at tt. The tree builder draws only the ``ring_clk`` tree, with leaf clusters of at most 16 sinks within 100 um and the same slew aim. The nets of the root, the branches, the taps and the gate buffers are routed on met3 and met4 with double spacing.
+
+The branches reach their sinks at different times, the gated ones latest, so the balancing script (flow/clock_balance.tcl) puts chains of delay cells (sky130_fd_sc_hd__clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2, none longer than 0.6 ns) in front of each early tap and register clock gate until the middle of its sinks' arrivals at ss is nearest to that of the latest. An SRAM clock gate moves with its tap and is not balanced on its own. On the global routes, and once more on the first extraction of the routed tree, the cells of each chain are sized again, without new cells, since the long wires come out different from their estimate. The 70 clock gates are timed as gating checks. Synthesis leaves them at sky130_fd_sc_hd__sdlclkp_1, and the clock tree stage resizes them to sky130_fd_sc_hd__sdlclkp_4 before the tree is built.
+
+The insertion delay is set by the number of levels and by the wires that the root and the branches drive across the band. Release 2.1's tree had seven levels (root, branch, tap, three builder levels and the leaf) and 3.271 ns of mean insertion delay at ss. The tree of release 2.2 has four levels for an ungated register and five for a gated one, and the gated branches set the delay that the others are balanced to. The aim of 2.5 ns is not reached, with 3.114 ns of mean insertion delay at ss: the root stage takes about 0.65 ns, since the hub net carries the trunk and 33 branch buffers, a branch with its wire 0.7 ns, and a gate, its buffer and the leaf about 1.5 ns. The run record "Release 2.2" gives the figures at ss, tt and ff and the attempts on the way.
 
 Skew
 ^^^^
@@ -699,6 +724,90 @@ Pins
 
 The pin positions are those of release 1.2, which release 2.0 keeps. The clocks and resets stand in the middle of their gap, 4 um apart. The ring chain's scan pins stand with the ring pins, beside the ring registers that the chain holds. Pins on the west and east edges are on met3, and those on the north and south edges on met2. Signals use met1 to met4, and met5 carries only the power grid.
 
+Power
+-----
+
+The block's power is sign-off's figure for the sustained workload at the signed-off period of 10 ns, at the typical corner with typical extraction, with 6 mW counted for each of the eight macros as the requirements state for the IR drop. The limits of the 100 MHz grade hold it to 80 mW at most. ``make power-classes`` sums sign-off's per-instance table by the classes of its power check and reads each macro port's selected share from the workload's activity.
+
+Budget
+^^^^^^
+
+Release 2.1 took 115.16 mW (run record "Release 2.1", layout of 2fa7439):
+
+.. list-table:: Power of release 2.1 by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Power
+     - Made of
+   * - SRAM count
+     - 48.00
+     - 6 mW for each of the eight macros, added by sign-off
+   * - SRAM view
+     - 44.33
+     - 44.19 at the 16 clock pins (13.81 pJ for each rising and falling edge, in every cycle), 0.14 leakage
+   * - Clock tree
+     - 9.73
+     - clock buffers, delay cells and the 48 clock gates
+   * - Registers
+     - 9.95
+     - 9.13 at the clock pins of the 2,090 registers on the ungated clock, 0.01 for the 3,496 behind the clock gates
+   * - Other logic
+     - 3.14
+     - the rest of the standard cells
+   * - Total
+     - 115.16
+     -
+
+The SRAM view charges an edge at a clock pin whether the port is selected or not, so only a stopped clock saves it. The workload selects the ports in these shares of its cycles:
+
+.. list-table:: Selected share of each macro port on the sustained workload (release 2.1)
+   :header-rows: 1
+
+   * - Memory
+     - Port A
+     - Port B
+   * - Templates
+     - 3.42%
+     - 0.010%
+   * - Capture, both halves
+     - 0.124%
+     - 0.124%
+   * - Scripts
+     - 0.054%
+     - never
+
+A clock pin that runs in every cycle costs 2 x 13.81 pJ x 100 MHz = 2.762 mW. Gated by its port's select (section Memories), the 16 pins take 2.762 mW x 2 x (3.42 + 0.010 + 4 x 0.124 + 0.054)% = 0.22 mW, and the 16 clock gates about 0.05 mW, so gating the SRAM clocks was expected to bring the block from 115.16 to about 71.2 mW. Gating the clocks of the six register groups that load only under one rarely asserted enable (``pxe_rx_header``'s header, first-half and command registers, and the readback registers of ``pxe_seq`` and ``pxe_tx``, 416 flops) was expected to save their 1.64 mW of clock-pin power and about 1 mW more in the leaf buffers that fed them. The clock tree of release 2.2 (section Clocks) has fewer levels but more leaves, and was not expected to change the clock network's power by more than about 1 mW either way.
+
+Release 2.2 measures 68.81 mW (run record "Release 2.2"). The SRAM clock pins take 0.22 mW, as derived. The registers fell by 1.60 mW and the clock tree, which lost the leaves of the newly gated groups and gained 16 gates and the leaves of the new structure, by 0.38 mW:
+
+.. list-table:: Power of release 2.2 by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.1
+     - Release 2.2
+   * - SRAM count
+     - 48.00
+     - 48.00
+   * - SRAM view
+     - 44.33
+     - 0.37
+   * - Clock tree
+     - 9.73
+     - 9.35
+   * - Registers
+     - 9.95
+     - 8.35
+   * - Other logic
+     - 3.14
+     - 2.74
+   * - Total
+     - 115.16
+     - 68.81
+
+These figures hold for the sustained workload only. A busier workload adds 5.52 mW for each memory port (two clock pins) that is selected in every cycle, so the block takes 5.52 mW x (s - s\ :sub:`0`) more, where s is the sum of the eight ports' selected shares and s\ :sub:`0` = 0.040 that of the sustained workload. With every port selected in every cycle it takes about 113 mW, and the 80 mW limit holds while the shares sum to less than about 2.07. The gated register groups add their clock-pin power in the cycles that load them, at most about 2.6 mW.
+
 Power grid
 ----------
 
@@ -783,7 +892,9 @@ The cells' own capacitance between the rails comes mainly from the nets that do 
 
    C\ :sub:`decap` = 19 C\ :sub:`sw` - 0.5 (C\ :sub:`wire` - C\ :sub:`sw`) = 19.5 C\ :sub:`sw` - 0.5 C\ :sub:`wire`.
 
-Releases 1.1 and 1.2 took 1,212 pF from the figures of release 1.0. For the 10 ns grade the sign-off extraction of the same layout gives C\ :sub:`wire` of 438.8 pF at the typical corner, and the budget is 19.5 x 70.45 - 0.5 x 438.8 = 1,154 pF, placed as 1,155 pF. Each picofarad that a later change adds to the switched capacitance raises the budget by 19.5 pF.
+Releases 1.1 and 1.2 took 1,212 pF from the figures of release 1.0. For the 10 ns grade the sign-off extraction of the same layout gives C\ :sub:`wire` of 438.8 pF at the typical corner, and the budget of releases 2.0 and 2.1 is 19.5 x 70.45 - 0.5 x 438.8 = 1,154 pF, placed as 1,155 pF. Each picofarad that a later change adds to the switched capacitance raises the budget by 19.5 pF.
+
+Release 2.2 gates more register clocks and has a clock tree of another structure, so its budget is derived again from the sign-off power of its own layout, routed with the budget of release 2.1 still in place (sustained workload, tt, 10 ns). The cells and the clock tree take 20.45 mW, a C\ :sub:`sw` of 63.11 pF a cycle, of which the clock network takes 9.35 mW, 45.7%. The typical extraction gives C\ :sub:`wire` of 432.9 pF, and the budget is 19.5 x 63.11 - 0.5 x 432.9 = 1,014 pF, placed as 1,015 pF. The SRAM clock gates take the clock pins' charge off the macros, whose supply is their own rings and not the cells' rails (see below), so they change no decap budget.
 
 .. list-table:: Decap cells, capacitance between the rails at tt_025C_1v80 and 1.8 V
    :header-rows: 1
@@ -819,14 +930,14 @@ Releases 1.1 and 1.2 took 1,212 pF from the figures of release 1.0. For the 10 n
      - 6.8
      - 1.81
 
-Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,155 pF would take 22,300 decap_12 cells, or 336,000 um2, about a seventh of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout of the 10 ns grade holds 34,354 decap cells in 360,128 um2 (run record "Closure at 10 ns").
+Each decap cell is one pfet_01v8_hvt (0.87 um wide) and one nfet_01v8 (0.55 um wide) whose gates are tied to the opposite rail. The capacitance is an AC analysis at 1 MHz of the cell's transistor netlist with the kit's device models (SKY130 PDK, sky130_fd_pr device models, typical corner), about 7.7 fF per um2 of gate. The slow and fast corners differ from it by less than 0.5%. ``make decap-capacitance`` repeats the analysis. The 1,015 pF would take 19,600 decap_12 cells, or 295,000 um2, about an eighth of the free row area of the core. Since the free sites near the tree and the logic come in short pieces, the smaller cells fill many of them, and the layout of release 2.2 holds 30,328 decap cells (run record "Release 2.2").
 
 Shares by region
 ^^^^^^^^^^^^^^^^
 
-The budget is shared out where the charge is drawn. The clock tree's share is 42.6% (its 9.73 of the 22.83 mW), or 492.0 pF, and it is divided among the cells that drive clock nets in proportion to the clock pins that each drives. These are the tree's buffers and inverters and the clock gates, found by tracing from ``clk`` and ``ring_clk``. The logic's share of 663.0 pF is divided in proportion to the area of the logic cells, which are the standard cells other than clock drivers, spares, taps, fill, decap cells and antenna diodes. A region's share is the clock share of the drivers whose centre lies in it and the logic share of the logic cells whose centre lies in it. The regions are those of section Regions, with the boxes that placement fences, and the rest of the core, which holds the readback channels, the gaps between the macros and the part of the band outside the fences. Both parts follow the layout, so the rule holds for another netlist or clock tree without a change, and the table gives the shares of the 10 ns grade's layout.
+The budget is shared out where the charge is drawn. The clock tree's share is 45.7% (its 9.35 of the 20.45 mW), or 463.9 pF, and it is divided among the cells that drive clock nets in proportion to the clock pins that each drives. These are the tree's buffers and inverters and the clock gates, found by tracing from ``clk`` and ``ring_clk``. The logic's share of 551.1 pF is divided in proportion to the area of the logic cells, which are the standard cells other than clock drivers, spares, taps, fill, decap cells and antenna diodes. A region's share is the clock share of the drivers whose centre lies in it and the logic share of the logic cells whose centre lies in it. The regions are those of section Regions, with the boxes that placement fences, and the rest of the core, which holds the readback channels, the gaps between the macros and the part of the band outside the fences. Both parts follow the layout, so the rule holds for another netlist or clock tree without a change, and the table gives the shares of release 2.2's layout.
 
-.. list-table:: Decap shares and placed capacitance (run record "Closure at 10 ns", from the decap check on the routed DEF of commit 2fa7439)
+.. list-table:: Decap shares and placed capacitance (run record "Release 2.2", from the decap check on its routed DEF)
    :header-rows: 1
 
    * - Region
@@ -835,45 +946,45 @@ The budget is shared out where the charge is drawn. The clock tree's share is 42
      - Share (pF)
      - Placed (pF)
    * - Receive
-     - 280.6
-     - 392.1
-     - 672.7
-     - 673.4
+     - 265.8
+     - 329.4
+     - 595.2
+     - 595.2
    * - Capture
-     - 86.8
-     - 82.8
-     - 169.7
-     - 168.7
+     - 76.4
+     - 66.9
+     - 143.3
+     - 143.2
    * - Registers
-     - 48.7
-     - 53.2
-     - 101.9
-     - 101.4
+     - 46.4
+     - 44.6
+     - 91.0
+     - 91.2
    * - Ring
+     - 9.5
      - 9.9
-     - 11.9
-     - 21.8
-     - 21.9
+     - 19.4
+     - 19.5
    * - Transmit
-     - 44.9
-     - 78.7
-     - 123.6
-     - 123.7
+     - 42.8
+     - 64.9
+     - 107.7
+     - 107.6
    * - Sequencer
-     - 19.1
-     - 27.8
-     - 46.9
-     - 46.9
+     - 18.4
+     - 22.1
+     - 40.5
+     - 40.4
    * - Rest of the core
-     - 1.9
-     - 16.4
-     - 18.3
-     - 19.0
+     - 4.7
+     - 13.3
+     - 18.0
+     - 18.0
    * - Total
-     - 492.0
-     - 663.0
-     - 1,155.0
-     - 1,155.0
+     - 463.9
+     - 551.1
+     - 1,015.0
+     - 1,015.0
 
 Placement
 ^^^^^^^^^
@@ -885,7 +996,7 @@ The decap cells are placed before detailed routing, after the clock tree and the
 - Each region then makes up what its drivers and bins could not take in its own bins with room, densest first, until it holds its share. The last cell may pass the share by up to 6.8 fF.
 - A region that is still short is reported by the placement step with the capacitance it holds, its share and how many of its bins are at the half-area limit. Its shortfall goes to the nearest bins outside it that have room. The met4 and met5 straps, 27.2 um apart, join these to the region's rails, so the capacitance still serves the region within a small part of a cycle, but the region counts as short.
 
-Decap cells never take more than half of a bin's free row area in the routed layout, so that every region keeps room beside its registers for the buffers of a later ECO, and fill after routing takes the rest. The placement step fills a bin to 47% at most, because the repair after it adds cells and took bins from 50% to 52.3% of their free area. In the layout of the 10 ns grade the registers region, which holds the hub of the clock trunk, has 36 of its 49 bins at that limit and holds 101.4 of its 101.9 pF. The other regions hold their shares inside their own boxes.
+Decap cells never take more than half of a bin's free row area in the routed layout, so that every region keeps room beside its registers for the buffers of a later ECO, and fill after routing takes the rest. The placement step fills a bin to 47% at most, because the repair after it adds cells and took bins from 50% to 52.3% of their free area. In the layout of release 2.2 every region holds its share inside its own box, and the fullest bin is at 48.4% of its free area.
 
 Decap cells have only supply pins, so they stay out of the logical netlists (the routed netlist for simulation and equivalence, and the hand-off netlist), like fill and taps. The layout database, the GDS and the sign-off LVS hold them.
 
@@ -1114,5 +1225,9 @@ The testbench prints two figures, which the locked limits hold:
      - 128
 
 A directed test of the register unit with the matchers (``make rule-read-cycle``) raises each request between two core edges and checks that every access, rule and staging reads and writes among them, is acknowledged at the seventh edge with ``response_data`` changing at that edge and not before. It commits all 20 rules, reads each back right after its commit, and reads every word of every rule and of the staging between reads of other sources. Its fault cases make rule accesses one cycle longer, or take the rule word one edge late, and the test must fail on each.
+
+A directed test of the sky130 memory wrapper (``make ram-clock-gate``) runs ``pxe_ram_512x64``, whose port clocks are gated, beside the same two macros with ``clk`` on every clock pin, on the kit's macro and cell models and from one seeded random sequence of about 4,600 cycles: a fill of 32 words, port A reads and masked writes, port B reads, bursts and idle stretches, and 24 cycles of ``test_enable`` with no select. At each rising edge, in the cycle after a read both wrappers must give the same known word. In the cycle after one with no access the ungated wrapper gives X and the gated one must hold what it gave before. Each gated macro clock pin must rise at the end of every cycle whose port is selected and of every test-mode cycle, and at no other. Its fault case enables each gate by the select registered once, a cycle late, and the test must fail on both the clock pins and the read data. The IHP wrapper's single gate is not covered by this test; the trace comparison runs it.
+
+A directed test of the sequencer alone (``make seq-opcode``) answers control mutant 104 of the sign-off mutant check, which inverts the match of the opcode case in the logic of the error bit and survives the locked testbench, since that testbench runs no unknown opcode. The test runs the sequencer on a model of the script memory with the timing of section Memories, loads its scripts through the ring write port and reads them back. Each opcode from 5 to 15, at the start address or after a DELAY of 0, must stop the sequencer at its own address with ``SEQ_STATUS`` bit 10 set, and the bit must hold while the sequencer stays stopped. A script of every known opcode must run with the bit low in every cycle, each descriptor taking the cycles of a DELAY of 0 plus its wait, and every start must clear the bit in the first cycle after it. Its fault case plants the mutant, and the test must fail on it. The sign-off mutant check still counts the mutant as a survivor, because it runs only the locked testbench.
 
 The workload run is also simulated on the IHP reference netlist and on the routed sky130 netlist, both without delays and from the same stimulus, so the crossings resolve alike. Their traces of valid transmit words and of capture writes must be identical. Results are given in the run record.

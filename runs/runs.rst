@@ -267,3 +267,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 384,436
+   * - :doc:`022-release-2-2`
+     - record run at 646d57e, release run at d93f7d3
+     - ``signoff run --release``, SIGNOFF PASS with 31 checks and tb/pending empty; SRAM port clocks and six register groups gated, taps near their sinks driving the leaves; 68.81 mW; hand-off and CI pass
+     - +0.773
+     - 0
+     - 0.121
+     - 0
+     - 0 (deck)
+     - 373,602
