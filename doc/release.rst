@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 2.2
-     - RELEASE_COMMIT
+     - 1c7e682
      - d93f7d3
      - ``signoff run signoff/pxe100.toml --release`` at d93f7d3, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.2")
    * - 2.1
