@@ -350,7 +350,7 @@ A packet, once its first word is scheduled, takes every valid cycle until its la
 Sequencer
 ---------
 
-The sequencer runs descriptors from the script memory, starting at ``SEQ_START`` when ``SEQ_CONTROL`` bit 0 is written with 1. A write with bit 1 set stops it at once, also when bit 0 is set in the same write. A packet already scheduled is still sent whole. The sequencer also stops on STOP or on a descriptor with an unknown opcode, which sets the error bit of ``SEQ_STATUS``.
+The sequencer runs descriptors from the script memory, starting at ``SEQ_START`` when ``SEQ_CONTROL`` bit 0 is written with 1. A write with bit 1 set stops it at once, also when bit 0 is set in the same write. A packet already scheduled is still sent whole. The sequencer also stops on STOP or on a descriptor with an unknown opcode, which sets the error bit of ``SEQ_STATUS``. A start clears the error bit, and a stop leaves it as it is.
 
 .. list-table:: Descriptor (64 bits)
    :header-rows: 1

@@ -33,7 +33,7 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# the small views of release 2.1, committed by make views-commit
+# the small views of release 2.2, committed by make views-commit; release 2.3 keeps its layout and them
 [[rebuilt]]
 committed = "views/release-2.2/pxe.lef"
 built = "build/views/pxe.lef"
