@@ -1226,7 +1226,7 @@ The testbench prints two figures, which the locked limits hold:
 
 A directed test of the register unit with the matchers (``make rule-read-cycle``) raises each request between two core edges and checks that every access, rule and staging reads and writes among them, is acknowledged at the seventh edge with ``response_data`` changing at that edge and not before. It commits all 20 rules, reads each back right after its commit, and reads every word of every rule and of the staging between reads of other sources. Its fault cases make rule accesses one cycle longer, or take the rule word one edge late, and the test must fail on each.
 
-A directed test of the sky130 memory wrapper (``make ram-clock-gate``) runs ``pxe_ram_512x64``, whose port clocks are gated, beside the same two macros with ``clk`` on every clock pin, on the kit's macro and cell models and from one seeded random sequence of about 4,600 cycles: a fill of 32 words, port A reads and masked writes, port B reads, bursts and idle stretches, and 24 cycles of ``test_enable`` with no select. At each rising edge, in the cycle after a read both wrappers must give the same known word. In the cycle after one with no access the ungated wrapper gives X and the gated one must hold what it gave before. Each gated macro clock pin must rise at the end of every cycle whose port is selected and of every test-mode cycle, and at no other. Its fault case enables each gate by the select registered once, a cycle late, and the test must fail on both the clock pins and the read data. The IHP wrapper's single gate is not covered by this test; the trace comparison runs it.
+A directed test of the sky130 memory wrapper (``make ram-clock-gate``) runs ``pxe_ram_512x64``, whose port clocks are gated, beside the same two macros with ``clk`` on every clock pin, on the kit's macro and cell models and from one seeded random sequence of about 4,600 cycles: a fill of 32 words, port A reads and masked writes, port B reads, bursts and idle stretches, and 24 cycles of ``test_enable`` with no select. At each rising edge, in the cycle after a read both wrappers must give the same known word. In the cycle after one with no access the ungated wrapper gives X and the gated one must hold what it gave before. Each gated macro clock pin must rise at the end of every cycle whose port is selected and of every test-mode cycle, and at no other. Its fault case enables each gate by the select registered once, a cycle late, and the test must fail on both the clock pins and the read data. The same target runs the IHP wrapper, whose single gate takes either select, beside the same wrapper with ``clk`` on the macro's clock pin, on the IHP kit's macro and cell models, from a random sequence of about 4,600 cycles in which port B never shares a cycle with port A. The read data and the held word are checked as for sky130, and the gated clock pin must rise at the end of exactly the cycles with a select or with ``test_enable`` high. Its fault case enables the gate by port A's select alone, and the test must fail first on the clock pin in a cycle with port B alone selected, and then on port B's read data. The IHP macro model changes its output only on a read, so clock edges in idle cycles show only at the clock pin check.
 
 A directed test of the sequencer alone (``make seq-opcode``) answers control mutant 104 of the sign-off mutant check, which inverts the match of the opcode case in the logic of the error bit and survives the locked testbench, since that testbench runs no unknown opcode. The test runs the sequencer on a model of the script memory with the timing of section Memories, loads its scripts through the ring write port and reads them back. Each opcode from 5 to 15, at the start address or after a DELAY of 0, must stop the sequencer at its own address with ``SEQ_STATUS`` bit 10 set, and the bit must hold while the sequencer stays stopped. A script of every known opcode must run with the bit low in every cycle, each descriptor taking the cycles of a DELAY of 0 plus its wait, and every start must clear the bit in the first cycle after it. Its fault case plants the mutant, and the test must fail on it. The sign-off mutant check still counts the mutant as a survivor, because it runs only the locked testbench.
 
