@@ -384,7 +384,7 @@ The sequencer runs descriptors from the script memory, starting at ``SEQ_START``
      -
      - unknown, stops with the error bit set
 
-Bit 59 of any descriptor (MARK) raises the sequencer mark event when the descriptor starts. A WAIT records why it ended in ``SEQ_STATUS``. A WAIT with no mask bit and no timeout waits until the sequencer is stopped. LOOP keeps one count, so loops don't nest. A LOOP reached with no count running loads its count. While the count is not zero, the LOOP decrements it and jumps, and when it is zero the LOOP goes on to the next descriptor, ready to load again.
+Bit 59 of any descriptor (MARK) raises the sequencer mark event when the descriptor starts. A WAIT records why it ended in ``SEQ_STATUS``. A WAIT with no mask bit and no timeout waits until the sequencer is stopped. LOOP keeps one count, so loops don't nest. A LOOP reached with no count running loads its count. While the count is not zero, the LOOP decrements it and jumps, and when it is zero the LOOP goes on to the next descriptor, ready to load again. A start ends a running loop and clears its count.
 
 Capture
 -------
