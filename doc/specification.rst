@@ -1189,7 +1189,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - rxerrors
      - CRC-5, CRC-16 and CRC-32 errors, truncated packets, sequence errors, SKP between and inside packets
    * - sequencer
-     - each descriptor kind, a script write during a WAIT with no end followed by a stop, a descriptor rewritten while the sequencer runs over it
+     - each descriptor kind, a script write during a WAIT with no end followed by a stop, a descriptor rewritten while the sequencer runs over it, and every unknown opcode (5 to 15) as the first descriptor, each followed by a restart that must clear the error bit. Unknown opcodes also follow a WAIT that times out, one that a rule ends and one that a trigger ends, a LOOP that has run out, and a SEND of a 1,024-byte packet, and one is a LOOP's target. Each unknown descriptor carries a SEND's fields and is followed by a SEND, so a decode that goes on sends a packet that the model does not expect. The trigger that ends the WAIT is moved one cycle at a time against a ``SEQ_STATUS`` read in a known cycle, and the first read that finds the sequencer stopped must show the error bit. The read after the SEND finds the sequencer stopped while the packet is on the bus, and the packet must be sent whole
    * - capture
      - entries, stop and wrap modes, triggers, readback of the oldest entry while capture wraps, a ``TIMESTAMP_LOW`` read against link commands sampled at the edges that start and end its cycle
    * - ring
@@ -1228,6 +1228,6 @@ A directed test of the register unit with the matchers (``make rule-read-cycle``
 
 A directed test of the sky130 memory wrapper (``make ram-clock-gate``) runs ``pxe_ram_512x64``, whose port clocks are gated, beside the same two macros with ``clk`` on every clock pin, on the kit's macro and cell models and from one seeded random sequence of about 4,600 cycles: a fill of 32 words, port A reads and masked writes, port B reads, bursts and idle stretches, and 24 cycles of ``test_enable`` with no select. At each rising edge, in the cycle after a read both wrappers must give the same known word. In the cycle after one with no access the ungated wrapper gives X and the gated one must hold what it gave before. Each gated macro clock pin must rise at the end of every cycle whose port is selected and of every test-mode cycle, and at no other. Its fault case enables each gate by the select registered once, a cycle late, and the test must fail on both the clock pins and the read data. The same target runs the IHP wrapper, whose single gate takes either select, beside the same wrapper with ``clk`` on the macro's clock pin, on the IHP kit's macro and cell models, from a random sequence of about 4,600 cycles in which port B never shares a cycle with port A. The read data and the held word are checked as for sky130, and the gated clock pin must rise at the end of exactly the cycles with a select or with ``test_enable`` high. Its fault case enables the gate by port A's select alone, and the test must fail first on the clock pin in a cycle with port B alone selected, and then on port B's read data. The IHP macro model changes its output only on a read, so clock edges in idle cycles show only at the clock pin check.
 
-A directed test of the sequencer alone (``make seq-opcode``) answers control mutant 104 of the sign-off mutant check, which inverts the match of the opcode case in the logic of the error bit and survives the locked testbench, since that testbench runs no unknown opcode. The test runs the sequencer on a model of the script memory with the timing of section Memories, loads its scripts through the ring write port and reads them back. Each opcode from 5 to 15, at the start address or after a DELAY of 0, must stop the sequencer at its own address with ``SEQ_STATUS`` bit 10 set, and the bit must hold while the sequencer stays stopped. A script of every known opcode must run with the bit low in every cycle, each descriptor taking the cycles of a DELAY of 0 plus its wait, and every start must clear the bit in the first cycle after it. Its fault case plants the mutant, and the test must fail on it. The sign-off mutant check still counts the mutant as a survivor, because it runs only the locked testbench.
+A directed test of the sequencer alone (``make seq-opcode``) was written for control mutant 104 of the sign-off mutant check, which inverts the match of the opcode case in the logic of the error bit. The mutant changes the bit only in the cycle of the stop, where it sets the bit a cycle late, and after a restart that follows an unknown opcode, where it sets the bit again. The testbench of release 2.2 gave unknown opcodes but held the bit as unknown after such a restart, so the mutant survived it. The sequencer run now compares the bit exactly and catches the mutant. The test runs the sequencer on a model of the script memory with the timing of section Memories, loads its scripts through the ring write port and reads them back. Each opcode from 5 to 15, at the start address or after a DELAY of 0, must stop the sequencer at its own address with ``SEQ_STATUS`` bit 10 set, and the bit must hold while the sequencer stays stopped. A script of every known opcode must run with the bit low in every cycle, each descriptor taking the cycles of a DELAY of 0 plus its wait, and every start must clear the bit in the first cycle after it. Its fault case plants the mutant, and the test must fail on it.
 
 The workload run is also simulated on the IHP reference netlist and on the routed sky130 netlist, both without delays and from the same stimulus, so the crossings resolve alike. Their traces of valid transmit words and of capture writes must be identical. Results are given in the run record.
