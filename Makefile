@@ -19,6 +19,7 @@ include tools/unit_equivalence.mk
 include tools/rule_read.mk
 include tools/ram_clock_gate.mk
 include tools/seq_opcode.mk
+include tools/bench_sweep.mk
 include tools/mutant95.mk
 include model/model.mk
 
@@ -41,7 +42,7 @@ early: place
 	signoff run $(CONFIG) --early $(PNR_PLACED) --out build/signoff/early
 
 # what every landing runs
-CI_STEPS := bench mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
+CI_STEPS := bench bench-sweep mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
   rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
 
 .PHONY: ci-steps
