@@ -9,6 +9,7 @@ from pathlib import Path
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 SRAM = "sky130_sram_"
+CLOCK_GATE = "__sdlclkp_"
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 GROUP = re.compile(r"^GROUP (\w+) (\S+)$")
 CLASSES = {"sequential": "registers", "clock": "clock tree", "combinational": "other logic"}
@@ -141,6 +142,20 @@ def port_shares(rows, activity):
     return sorted(shares)
 
 
+def gate_openings(rows, activity):
+    gates = []
+    for instance, cell, _ in rows:
+        if CLOCK_GATE not in cell:
+            continue
+        pin = f"{instance}.GCLK"
+        if pin not in activity:
+            raise InputError(f"no activity for {pin}")
+        gates.append((instance, activity[pin][0]))
+    if not gates:
+        raise InputError("the table has no clock gate")
+    return sorted(gates)
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of a sign-off run by cell class, and each SRAM port's selected share")
     parser.add_argument("table", help="per-instance power table of the power check (instances.tsv)")
@@ -157,6 +172,7 @@ def main():
         macro_mw = read_macro_mw(arguments.limits)
         classes, cells = classify(rows, groups, macro_mw)
         shares = port_shares(rows, activity)
+        gates = gate_openings(rows, activity)
         recorded = None
         if arguments.report:
             try:
@@ -190,12 +206,26 @@ def main():
     for wrapper, port, macro, share, rate in shares:
         print(f"{wrapper:<20} {port:<4} {macro:<11} {100 * share:>8.4f}% {rate:>17.6g}")
 
+    # gates of one bank are summed under their generate index
+    banks = defaultdict(list)
+    for instance, rate in gates:
+        banks[re.sub(r"\[\d+\]", "[*]", instance)].append(rate)
+    print()
+    print(f"{'clock gate':<52} {'gates':>5} {'never open':>10} {'least GCLK toggles/s':>21}")
+    for bank, rates in sorted(banks.items()):
+        print(f"{bank:<52} {len(rates):>5} {rates.count(0.0):>10} {min(rates):>21.6g}")
+    closed = [instance for instance, rate in gates if rate == 0.0]
+
     if recorded is not None:
         print()
         print(f"power_mw of the run: {recorded:.4f}")
         if abs(recorded - total * 1e3) > 1e-3:
             print(f"power_classes: the classes add up to {total * 1e3:.4f} mW, not the run's {recorded:.4f} mW", file=sys.stderr)
             return 1
+    if closed:
+        print(f"power_classes: {len(closed)} of {len(gates)} clock gates never open in the workload: {', '.join(closed)}",
+              file=sys.stderr)
+        return 1
     return 0
 
 
