@@ -42,7 +42,7 @@ pxe100,exceptions,10
 pxe100,hold_slack_ns,0.120777
 pxe100,max_delays_ns,10
 pxe100,period_ns,10
-pxe100,power_mw,68.8107
+pxe100,power_mw,68.9039
 pxe100,setup_slack_ns,0.772704
 pxe100,synth_cells,21443
 pxe100,timed_endpoints,32055
