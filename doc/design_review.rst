@@ -643,7 +643,7 @@ The bench of release 1.2 was run once as it is now locked, by the sign-off comma
      - minor
      - None in the locked bench. The RTL of the grade keeps the cycles of every ring access at the ports, so the workload runs as before, and a failed guard is a change of function found at its cause.
      - the locked bench at 10 ns in every run of the grade (CI, step bench)
-     - passes: 12 runs, reply 12 cycles, payload 128, in CI and in the sign-off runs on the routed layout (run record "Closure at 10 ns"). The guard still accepts no fewer arms than the workload makes, and stays listed as open in the README
+     - passes: 12 runs, reply 12 cycles, payload 128, in CI and in the sign-off runs on the routed layout (run record "Closure at 10 ns"). Fixed in release 2.3, whose bench is free: the stream holds 80 data packets, and the error is armed after every k-th round of ring traffic, with k set from the ring time of the first round so that 12 armings, three times the guard of 4, fit the stream at the core period. ``make bench-sweep`` (CI) runs every run at 9.9, 10, 10.05, 11, 12.4, 12.5 and 13.3 ns, and the workload corrupts 11 to 17 headers and reads bit 2 at both values six or more times at each (run record "Release 2.3")
    * - T2
      - The plan put the descrambler's LFSR advance at about 6 levels, but the SKP and COM decode, the count of advancing symbols of each lane (full adders in the released layouts) and the 9:1 selection of the advanced state lie on the same path and add about 6 more.
      - minor
@@ -727,4 +727,43 @@ Release 2.1 was read as landed, with its run record, the constraints, the margin
      - minor
      - The floorplan, spare and decap checks with their fault cases, the clock reports and the macro path report run in the place and route tool. Its figures on the layout of release 2.1 were within 2 ps of the open tool's, which the tools notes record. The layout pictures stay in the open tool, which alone draws them.
      - reading; CI (floorplan check and its fault case)
+     - fixed
+
+Findings of the release 2.2 review
+----------------------------------
+
+Release 2.2 was read as landed, with its run record, the gated SRAM wrappers of both kits, the register gating and its enables, the clock tree, the wrapper test and its fault case, the power table by class, the moved layout checks, the layout picture and the table against release 2.1, and ``make signoff`` was run once from a clean checkout of a12aa1d. U3 stays open with its best figure. Release 2.3 answers the findings in the testbench, its own tests and the documents, on the layout of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - The interface says that the sequencer stops on a descriptor with an unknown opcode and sets the error bit of ``SEQ_STATUS``. Control mutant 104 of sign-off's draw (the match of ``case (opcode)`` inverted in the logic of the error bit) survived the testbench, so the control mutants stood at 19 of 20, and only the own test ``make seq-opcode`` caught it.
+     - minor (verification)
+     - The sequencer run gives every unknown opcode (5 to 15) as the first descriptor, each followed by a restart, and unknown opcodes after a WAIT ended by its timeout, a rule and a trigger, after a LOOP that has run out, as a LOOP's target and right after a SEND, all checked against the model: the stop, the error bit, no packet after the stop, the SEND's packet sent whole, and the restart that clears the bit. The model compares the bit exactly after a restart, and a start ends a running loop in the model as in the RTL. The interface now says that a start clears the error bit and ends a running loop. ``make seq-opcode`` stays.
+     - sign-off mutants, 20 of 20 control mutants on the draw of the locked RTL; the sequencer run
+     - fixed: mutant 104 is caught by the sequencer run ("restart after opcode 5 read of 000a gave 00001641, expected 00001241"). The finding's cause was not quite as stated: the run already gave opcodes 5, 9 and 15, but the model held the error bit as unknown after a restart that followed one, and the mutant shows only there and in the cycle of the stop (run record "Release 2.3")
+   * - W2
+     - The sustained workload never read the scripts back, so script port B's gates and the readback registers of ``pxe_seq`` never opened in the activity that gives power.
+     - minor (power)
+     - Each round of ring traffic during the stream reads a template word and a script word. Before the stream the workload loads the other 18 rules and clears every counter, as software sets up a run, so that every clock gate of the block opens, and ``make power-classes`` fails where a gate never opens.
+     - sign-off power with the 80 mW goal; ``make power-classes`` with its fault cases; the trace comparison
+     - fixed: every memory port and all 70 clock gates open, script port B in 0.0053% of the cycles as template port B, and the power is 68.90 mW against the limits' 80 mW. The traces of the IHP and routed sky130 netlists are equal on 264,968 transmit words and 400 capture entries (run record "Release 2.3")
+   * - W3
+     - The IHP wrapper's single clock gate was run only by the trace comparison, which has few readbacks.
+     - minor (verification)
+     - ``make ram-clock-gate`` also runs the IHP wrapper on the kit's IHP macro and cell models against its ungated form, from a random sequence of port A and port B accesses, idle stretches and test-mode cycles. Its fault case enables the gate by port A's select alone.
+     - ``make ram-clock-gate`` and ``make ram-clock-gate-fault`` (CI)
+     - fixed: the test passes, and the fault case fails first on the clock pin in a cycle with port B alone selected and then on port B's read data, as its target requires
+   * - W4
+     - signoff/pxe100.toml named release 2.1's views above release 2.2's paths, and no document named sign-off's note that 109 of 17,725 compare points of its RTL comparison rest on 20,000 random cycles.
+     - minor (documents)
+     - The comment is corrected. The README and the run record name the note and the own equivalence proof of the synthesized netlist, which compares every output and macro input with the registers free.
+     - reading
      - fixed

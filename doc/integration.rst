@@ -8,7 +8,7 @@ Release 2.2 has new base layers, clock tree and routing, with the SRAM port cloc
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/release-2.2 (each release under its own folder), so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
+``make handoff`` builds the views from the routed database and collects them in build/handoff/ (``HANDOFF_DIR``). The LEF, the three Liberty models and the two SDC files are also committed under views/release-2.2 (each release under its own folder, and release 2.3, which keeps release 2.2's layout, keeps its views), so that the chip can take them without rebuilding the block. Each committed file starts with a line that names ``make views``, and the sign-off run holds it equal to what ``make views`` builds from the layout (its Liberty figures within 1%). The GDS, the netlist and the SPEF are built by ``make handoff`` only, with their checksums in ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ Supply
 
 The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of release 2.2 at 100 MHz, with 6 mW for each macro and the power of the sustained workload (68.8 mW in all, 48.4 mW of it an estimate for the macros), the static drop inside the block is 3.31 mV on ``VPWR`` and 3.19 mV on ``VGND``, 0.18% of the supply, against the specification's 3% a rail. Release 2.1 dropped 6.13 mV, and release 1.2 at 80 MHz 5.52 and 5.34 mV. The block takes about a sixteenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. A workload that selects the memories more often draws more (section Gated SRAM clocks).
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of releases 2.2 and 2.3 at 100 MHz, with 6 mW for each macro and the power of the sustained workload of release 2.3 (68.9 mW in all, 48.4 mW of it an estimate for the macros), the static drop inside the block is 3.32 mV on ``VPWR`` and 3.19 mV on ``VGND``, 0.18% of the supply, against the specification's 3% a rail. Release 2.2's workload gave 3.31 mV, release 2.1 dropped 6.13 mV, and release 1.2 at 80 MHz 5.52 and 5.34 mV. The block takes about a sixteenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. A workload that selects the memories more often draws more (section Gated SRAM clocks).
 
 Clocks and resets
 -----------------
@@ -141,9 +141,9 @@ Gated SRAM clocks
 
 Each of the 16 macro clock pins sits behind a clock gate of its own (sky130_fd_sc_hd__sdlclkp_4 beside the pin), enabled by its port's select for the coming edge, so a macro sees a clock edge only in a cycle in which its port is accessed, and in every cycle of scan shift. The block's ``clk`` pin drives one clock buffer, as before, and the gates are inside the block's tree and its insertion delay.
 
-The chip's power estimate must therefore follow the workload. The macros' view charges 13.81 pJ for each edge at a running clock pin, so a memory port (two pins) costs 5.52 mW at 100 MHz when it is selected in every cycle and nothing when it is not. The sustained workload selects the ports in 4.0% of their cycles in all, and the block then takes 68.8 mW, 48 mW of it the 6 mW a macro that the requirements count. A workload with the sum s of the eight ports' selected shares takes about 68.8 + 5.52 x (s - 0.04) mW, so 113 mW with every port selected in every cycle, and the 80 mW of the grade's limits hold while s stays below about 2.07. In scan shift at 25 MHz every gate is open and the macro clock pins take 11.0 mW. The figures rest on the SRAM's typical-only view and are estimates.
+The chip's power estimate must therefore follow the workload. The macros' view charges 13.81 pJ for each edge at a running clock pin, so a memory port (two pins) costs 5.52 mW at 100 MHz when it is selected in every cycle and nothing when it is not. The sustained workload of release 2.3, which reads templates and scripts back over the ring while it streams, selects the ports in 4.7% of their cycles in all, and the block then takes 68.9 mW, 48 mW of it the 6 mW a macro that the requirements count. A workload with the sum s of the eight ports' selected shares takes about 68.9 + 5.52 x (s - 0.047) mW, so 113 mW with every port selected in every cycle, and the 80 mW of the grade's limits hold while s stays below about 2.06. Every one of the block's 70 clock gates opens in that workload. In scan shift at 25 MHz every gate is open and the macro clock pins take 11.0 mW. The figures rest on the SRAM's typical-only view and are estimates.
 
-The chip's clock tree sees the same load at the ``clk`` pin whatever the gates do. The clock network inside the block takes 9.35 mW on the sustained workload (release 2.1: 9.73 mW), most of it in the buffers that run in every cycle, so a chip clock power estimate may take that figure at 100 MHz and scale it with the frequency.
+The chip's clock tree sees the same load at the ``clk`` pin whatever the gates do. The clock network inside the block takes 9.35 mW on the sustained workload of releases 2.2 and 2.3 (release 2.1: 9.73 mW), most of it in the buffers that run in every cycle, so a chip clock power estimate may take that figure at 100 MHz and scale it with the frequency.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 

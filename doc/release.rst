@@ -10,6 +10,10 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Commit
      - Layout of commit
      - Release run
+   * - 2.3
+     - the commit that adds section Release 2.3
+     - d93f7d3 (release 2.2's layout)
+     - ``signoff run signoff/pxe100.toml --release`` at 5b70894, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.3")
    * - 2.2
      - 1c7e682
      - d93f7d3
@@ -47,7 +51,23 @@ Each release is rebuilt from its own commit, whose Makefile, configurations and 
 
 Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
 
-Releases 2.0 to 2.2 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte. The release run of 2.2 ran in a worktree of commit d93f7d3 with an empty build folder, after ``make synth gds views`` there. Release 2.2's locked limits hold the power goal of 80 mW, which release 2.1's did not, so release 2.1 is rebuilt with the limits that it was released with.
+Releases 2.0 to 2.2 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte. The release run of 2.2 ran in a worktree of commit d93f7d3 with an empty build folder, after ``make synth gds views`` there. Release 2.2's locked limits hold the power goal of 80 mW, which release 2.1's did not, so release 2.1 is rebuilt with the limits that it was released with. Release 2.3 takes release 2.2's locked limits and locked design files. Its release run ran in a worktree of commit 5b70894 with an empty build folder, after ``make synth gds views`` there, and the routed DEF, the routed netlist and the synthesized netlist came out byte for byte as in the release run of 2.2.
+
+Release 2.3
+-----------
+
+Release 2.3 is the layout, the views and the targets of release 2.2 with a testbench that closes the open items of the release 2.2 review (design review W1 to W4) and of the bench review (T1). The RTL, the constraints, the flow and the synthesis script are those of release 2.2, locked, and the views stay those committed under views/release-2.2, which sign-off's rebuilt check holds equal to the build. The power on the new workload is 68.90 mW against the 80 mW of the limits.
+
+What changed from release 2.2:
+
+- The sequencer run gives every unknown opcode (5 to 15) as the first descriptor, each followed by a restart, and unknown opcodes after a WAIT ended by its timeout, a rule or a trigger, after a LOOP that has run out, as a LOOP's target and right after a SEND. The model compares the error bit exactly after a restart and ends a running loop at a start, as the interface now says. Control mutant 104 is caught by the sequencer run, so the control mutants stand at 20 of 20 (W1).
+- The workload streams 80 data packets, reads a script word beside each template word over the ring, and arms the CRC-16 error after every k-th round of ring traffic, with k set so that 12 armings fit the stream at the core period. It loads the whole rule table and clears every counter before the stream, so every memory port and all 70 clock gates open in the activity for power (W2, T1).
+- ``make bench-sweep`` runs the twelve runs at 9.9, 10, 10.05, 11, 12.4, 12.5 and 13.3 ns in CI. All 84 pass, and the workload corrupts 11 to 17 headers at each period against its guard of 4.
+- ``make ram-clock-gate`` also runs the IHP wrapper against its ungated form on the IHP kit's models, with the gate on port A's select alone as its fault case (W3). ``make power-classes`` fails where a clock gate never opens, with a fault case.
+- signoff/pxe100.toml names release 2.2's views in its comment, and the README and the run record name sign-off's note on 109 compare points of the RTL comparison and the own proof that covers them (W4).
+- tb/pending is empty.
+
+The figures are those of ``make -k signoff SIGNOFF_FLAGS=--record`` at b2e3a72 and of the release run (run record "Release 2.3"): power 68.90 mW (SRAM view 0.41 mW, clock tree 9.35 mW, registers 8.36 mW, other logic 2.79 mW, 48.00 mW counted for the macros), setup +0.773 ns at ss, hold +0.121 ns at ff, IR drop 3.32 mV, mutants 30 of 30 and 20 of 20, coverage 99.93% of lines and 99.35% of branches, and traces equal on 264,968 transmit words and 400 capture entries. ``make handoff handoff-check handoff-check-fault`` at 5b70894 passed. Open: the insertion delay aim, the scope of the mutant 95 proof, the workload's small streaming share and the weaknesses of its arming plan that the run record lists, and the SRAM's typical-only view, on which the power, the IR drop and every SRAM path are estimates.
 
 Release 2.2
 -----------

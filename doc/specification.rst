@@ -806,7 +806,50 @@ Release 2.2 measures 68.81 mW (run record "Release 2.2"). The SRAM clock pins ta
      - 115.16
      - 68.81
 
-These figures hold for the sustained workload only. A busier workload adds 5.52 mW for each memory port (two clock pins) that is selected in every cycle, so the block takes 5.52 mW x (s - s\ :sub:`0`) more, where s is the sum of the eight ports' selected shares and s\ :sub:`0` = 0.040 that of the sustained workload. With every port selected in every cycle it takes about 113 mW, and the 80 mW limit holds while the shares sum to less than about 2.07. The gated register groups add their clock-pin power in the cycles that load them, at most about 2.6 mW.
+The workload of release 2.3 streams 80 data packets instead of 24, reads a script word back beside each template word during the stream, and loads the whole rule table and clears every counter before it, so that every memory port and every one of the 70 clock gates opens. On the same layout it measures 68.90 mW (run record "Release 2.3"):
+
+.. list-table:: Power by class and selected shares on the sustained workload of release 2.3
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+     - Memory
+     - Port A
+     - Port B
+   * - SRAM count
+     - 48.00
+     - Templates
+     - 4.04%
+     - 0.0053%
+   * - SRAM view
+     - 0.41
+     - Capture, both halves
+     - 0.151%
+     - 0.151%
+   * - Clock tree
+     - 9.35
+     - Scripts
+     - 0.062%
+     - 0.0053%
+   * - Registers
+     - 8.36
+     -
+     -
+     -
+   * - Other logic
+     - 2.79
+     -
+     -
+     -
+   * - Total
+     - 68.90
+     -
+     -
+     -
+
+The readback ports run at the same share, as the workload reads one template word and one script word in each round. The stream is 4.6% of the workload's 265,000 cycles at 10 ns, and setup and the readback of the capture memory take the rest.
+
+These figures hold for the sustained workload only. A busier workload adds 5.52 mW for each memory port (two clock pins) that is selected in every cycle, so the block takes 5.52 mW x (s - s\ :sub:`0`) more, where s is the sum of the eight ports' selected shares and s\ :sub:`0` = 0.047 that of the sustained workload. With every port selected in every cycle it takes about 113 mW, and the 80 mW limit holds while the shares sum to less than about 2.06. The gated register groups add their clock-pin power in the cycles that load them, at most about 2.6 mW.
 
 Power grid
 ----------
@@ -1183,7 +1226,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - Run
      - Content
    * - workload
-     - both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison
+     - the whole rule table loaded and every counter cleared, then 80 data packets in both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison. Each round of ring traffic reads a template word and a script word back, and the CRC-16 error is armed after every k-th round, with k set from the ring time of the first round so that 12 armings fit the stream at the core period. The run fails with fewer than 4 headers corrupted or with bit 2 of ``CONTROL`` read back at one value only
    * - replies
      - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header with each outcome seen, ``PACING`` writes outside 16 to 32, and a ``TX_SEQUENCE`` write acting one edge after a ``CONTROL`` write performed in the same cycle
    * - rxerrors
@@ -1207,7 +1250,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - replies with seed 3
      - the replies run, then 360 headers at N = 32, 25 and 16 with receive gaps inside them placed by the seed, some cut short by a new framing and some with a bad CRC, while a script keeps sending header, data and link packets, so that the hold, the reply queue and reply latency meet receive gaps
 
-The testbench takes the core period from the sign-off command (``+period_ns``) and runs at 10 ns as well as at 12.5 ns. The ring clock keeps its 40 ns period within 0.25 ns, and each rising edge moves by that much against the core edges and turns back 0.15 ns before it would meet a core rising edge. Over a run the crossings therefore meet every phase of the core cycle at either period, and no edge of one clock falls in the time step of the other's, so that simulations without delays resolve each crossing alike. Each run prints the number of crossings in each tenth of the core period: a crossing is a frame that the node answers, counted at the ring edge that takes its first symbol, or the first ring edge after a release of either reset. A case that must meet the core edges alike from one access to the next holds the ring period at exactly 40 ns from the edge before its frame until the access closes, and starts the frame where its request reaches the core at a chosen fraction of the core cycle (0.3, or 0.7 for a second position).
+The testbench takes the core period from the sign-off command (``+period_ns``), and ``make bench-sweep`` runs it at 9.9, 10, 10.05, 11, 12.4, 12.5 and 13.3 ns. The ring clock keeps its 40 ns period within 0.25 ns, and each rising edge moves by that much against the core edges and turns back 0.15 ns before it would meet a core rising edge. Over a run the crossings therefore meet every phase of the core cycle at either period, and no edge of one clock falls in the time step of the other's, so that simulations without delays resolve each crossing alike. Each run prints the number of crossings in each tenth of the core period: a crossing is a frame that the node answers, counted at the ring edge that takes its first symbol, or the first ring edge after a release of either reset. A case that must meet the core edges alike from one access to the next holds the ring period at exactly 40 ns from the edge before its frame until the access closes, and starts the frame where its request reaches the core at a chosen fraction of the core cycle (0.3, or 0.7 for a second position).
 
 The testbench prints two figures, which the locked limits hold:
 

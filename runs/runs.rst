@@ -276,3 +276,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 373,602
+   * - :doc:`023-release-2-3`
+     - record run at b2e3a72, release run at 5b70894
+     - ``signoff run --release``, SIGNOFF PASS with 31 checks and tb/pending empty; release 2.2's layout rebuilt byte for byte; bench with unknown opcodes, script readback and armings sized to the stream; 68.90 mW; control mutants 20 of 20; hand-off and CI pass
+     - +0.773
+     - 0
+     - 0.121
+     - 0
+     - 0 (deck)
+     - 373,602
