@@ -11,7 +11,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
      - Layout of commit
      - Release run
    * - 2.3
-     - the commit that adds section Release 2.3
+     - 6ba7c62
      - d93f7d3 (release 2.2's layout)
      - ``signoff run signoff/pxe100.toml --release`` at 5b70894, SIGNOFF PASS, 31 checks, tb/pending empty (run record "Release 2.3")
    * - 2.2
