@@ -108,6 +108,8 @@ The release run, ``signoff run signoff/pxe100.toml --release``, ran in a worktre
 
 It took 20 min 24 s with the build. Its synthesized netlist, routed netlist and routed DEF are byte for byte those of the release run of 2.2 (commit d93f7d3), and sign-off's rebuilt check holds the committed views of release 2.2 equal to its build.
 
+``make signoff`` on a fresh clone of 14d0219, with build/ and HOME empty, ended SIGNOFF PASS with 31 checks and exit 0 after 21 min 38 s, every own script passing and every fault case caught. It gave the figures below and the routed DEF of release 2.2 byte for byte. CI (``.ci/run`` on a fresh clone of 14d0219 with an empty HOME) passed 21 steps in 7 min 40 s, the bench sweep (84 runs in 53 s) among them.
+
 Every own script and fault case of ``make signoff`` passed. The traces of the IHP netlist and the routed sky130 netlist are equal on the new workload: 264,968 transmit words and 400 capture entries. ``make handoff handoff-check handoff-check-fault`` at 5b70894 passed in 2 min 42 s, with the same trace figures and the hand-off netlist proved equal to the RTL.
 
 .. list-table:: Release 2.3 against release 2.2
@@ -157,6 +159,25 @@ Every own script and fault case of ``make signoff`` passed. The traces of the IH
      - +0.773 ns, +0.121 ns, 3.32 mV
 
 The template port B share halved because the run is longer while the template readbacks during the stream are about as many. Script port B now runs at the same share, as the review asked. The power rose by 0.09 mW.
+
+Releases 2.2 and 1.2 rebuilt
+----------------------------
+
+Both releases were rebuilt from their own commits in worktrees with empty build folders and an empty HOME, side by side. Release 2.2 (commit 1c7e682) took the locked files of this release, which it shares, and release 1.2 (commit c66603d) a folder beside it with the locked limits that its commit holds.
+
+.. code-block:: text
+
+   release 2.2, make signoff, 23 min 18 s, exit 0
+   SIGNOFF PASS pxe100: 31 passed; not applicable: frozen, levels, faults
+   traces equal: 96832 transmit words, 120 capture entries
+
+   release 1.2, make -k signoff, 51 min 3 s, exit 0
+   SIGNOFF PASS pxe: 31 passed; not applicable: frozen, levels, faults
+   traces equal: 78105 transmit words, 120 capture entries
+   SIGNOFF PASS pxe-eco: 32 passed; not applicable: levels, faults
+   traces equal: 78214 transmit words, 120 capture entries
+
+Release 2.2's run gave its released figures (68.81 mW, control mutants 19 of 20 on its bench) and its routed DEF byte for byte. Release 1.2's built LEFs equal its committed views (views/release-1.1/pxe.lef for the base layout and views/pxe.lef for the changed one), and every own script and fault case of both runs passed.
 
 Not checked here
 ----------------
