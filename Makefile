@@ -21,6 +21,7 @@ include tools/ram_clock_gate.mk
 include tools/seq_opcode.mk
 include tools/bench_sweep.mk
 include tools/mutant95.mk
+include tools/power_window.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
@@ -73,7 +74,8 @@ signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-
   check-decap-fault compare-abstract compare-abstract-fault check-macro-hold check-macro-hold-fault macro-paths \
   ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault
 	$(MAKE) netsim $(routed_netsim)
-	$(MAKE) power-classes power-classes-fault
+	$(MAKE) power-classes power-classes-fault power-candidates check-decap-window-fault
+	$(MAKE) check-decap-window
 
 # the SRAM clock pins carry the hold margin of the macro's view as clock uncertainty
 cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
@@ -109,15 +111,30 @@ check-power-sources: $(PNR_RESULTS)/final.def
 check-power-sources-fault: $(PNR_RESULTS)/final.def
 	./tests/cases/power_sources_fault/run.sh $(PNR_RESULTS)/final.def
 
-# power of the last sign-off run by cell class, with each SRAM port's selected share
+# power of the last sign-off run by class and unit in the stream window, with the window's traffic,
+# each SRAM port's selected share and the clock gates that open in the window and in the whole run
 power_run := build/signoff/pxe
+power_tables := $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl $(POWER_WINDOW_DIR)/probe.log
 
 .PHONY: power-classes power-classes-fault
-power-classes:
-	python3 scripts/power_classes.py $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl --report $(power_run)/report.json
+power-classes: power-window
+	python3 scripts/power_classes.py $(power_tables) --report $(power_run)/report.json
 
-power-classes-fault:
-	./tests/cases/power_classes_fault/run.sh $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl
+power-classes-fault: power-window
+	./tests/cases/power_classes_fault/run.sh $(power_tables)
+
+# registers that hold their value on the free-running clock, with their share of the leaf drivers
+.PHONY: power-candidates
+power-candidates: $(PNR_RESULTS)/final.v
+	python3 scripts/power_candidates.py $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl $(PNR_RESULTS)/final.v
+
+# the decap budget of the specification's decoupling section from the sign-off power in the window
+.PHONY: check-decap-window check-decap-window-fault
+check-decap-window: $(ROUTED_DEF)
+	python3 scripts/decap_window.py --report $(power_run)/report.json --def $(ROUTED_DEF)
+
+check-decap-window-fault: $(ROUTED_DEF)
+	./tests/cases/decap_window_fault/run.sh $(power_run)/report.json $(ROUTED_DEF)
 
 # capacitance of the kit's decap cells at each corner, from the device models
 .PHONY: decap-capacitance
