@@ -34,6 +34,8 @@ pxe-eco,wire_length_um,2.82318e+06
 pxe100,bench_payload_cycles,128
 pxe100,bench_reply_cycles,12
 pxe100,bench_ring_service_cycles,55
+pxe100,bench_stream_end_ns,520235
+pxe100,bench_stream_start_ns,404125
 pxe100,cell_area_um2,373602
 pxe100,core_area_um2,5.4661e+06
 pxe100,die_area_um2,5.57308e+06
@@ -42,7 +44,7 @@ pxe100,exceptions,10
 pxe100,hold_slack_ns,0.120777
 pxe100,max_delays_ns,10
 pxe100,period_ns,10
-pxe100,power_mw,68.9039
+pxe100,power_mw,81.2501
 pxe100,setup_slack_ns,0.772704
 pxe100,synth_cells,21443
 pxe100,timed_endpoints,32055
