@@ -767,3 +767,24 @@ Release 2.2 was read as landed, with its run record, the gated SRAM wrappers of 
      - The comment is corrected. The README and the run record name the note and the own equivalence proof of the synthesized netlist, which compares every output and macro input with the registers free.
      - reading
      - fixed
+
+Findings of the release 2.3 review
+----------------------------------
+
+Release 2.3 was read as landed, with its run record, the workload, the power table by class and the decoupling derivation. The finding is answered by a power window in the workload and the locked limits, on release 2.2's layout, whose flow stays locked. No release follows it, since the power and the decap budget on sustained traffic stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - X1
+     - Sign-off's power was the average of the whole workload run, 2,650,236 ns at 10 ns, of which the stream with both directions at full rate was 4.6%. Setup and the ring readback of 400 capture entries took the rest, so the 68.90 mW, the IR drop at that power and the decap budget (from release 2.2's whole-run switched capacitance of 63.11 pF a cycle) described a mostly idle block. Template port A is selected in most cycles of the stream, which by the specification's rule alone adds about 4 mW, and the data path toggles far more while streaming than during setup and readback.
+     - serious (power)
+     - The workload prints ``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``, and the locked limits measure power over that window with the 80 mW goal kept. ``make power-classes`` lists the window's traffic and the power of each unit, and ``make check-decap-window`` derives the decap budget again from the window's switched capacitance. The misses stand in the pending list, with a breakdown by class and unit and the recovery candidates in the run record, for a power job on new base layers with the bench locked.
+     - sign-off power, IR drop and goals in the window; ``make power-classes``, ``make power-candidates`` and ``make check-decap-window`` with their fault cases
+     - open: 81.25 mW in the window against 80 mW, IR drop 4.28 mV, and a decap budget of 1,440.5 pF against the 1,015.0 pF placed (run record "Power on sustained traffic")

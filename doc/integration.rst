@@ -3,7 +3,7 @@ Foreshore-PXE integration notes
 
 Foreshore-PXE is delivered to chip integration as a hard block, one flat level with the top module ``pxe``. The die is 2,980.13 x 1,870.08 um (5,573,082 um2) around a core of 2,959.64 x 1,846.88 um, with eight SRAM macros inside in two rows of four. Release 2.2, the signed-off 100 MHz grade, runs at 100 MHz (10 ns) on ``clk`` and 25 MHz on ``ring_clk``, where releases 1.0 to 1.2 ran ``clk`` at 80 MHz. Release 1.2 stays the signed-off 80 MHz release. The receive bus enters on the west edge and the transmit bus leaves on the east edge, so the block is placed between the two PHYs and all data cross it. The Foreshore-PXE interface gives the ports and their behaviour, and the Foreshore-PXE specification gives the timing, floorplan and clocking.
 
-Release 2.2 has new base layers, clock tree and routing, with the SRAM port clocks gated, and takes 68.8 mW on the sustained workload where release 2.1 took 115.2 mW. It keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 or 2.1 takes the new abstract without a floorplan change. Release 2.1 is the layout of release 2.0 (commit 2fa7439) with the SRAM hold margin held as clock uncertainty at the macro clock pins. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of release 2.2 (run record "Release 2.2"), where a section does not name another release.
+Release 2.2 has new base layers, clock tree and routing, with the SRAM port clocks gated, and took 68.8 mW averaged over its workload run where release 2.1 took 115.2 mW. On sustained traffic the same layout takes 81.25 mW, over the grade's 80 mW, which is open (section Gated SRAM clocks). It keeps the outline, pin positions and macro placement of release 1.2, so a chip that has placed release 1.2 or 2.1 takes the new abstract without a floorplan change. Release 2.1 is the layout of release 2.0 (commit 2fa7439) with the SRAM hold margin held as clock uncertainty at the macro clock pins. The layout figures below (insertion delay and skew, IR drop, scan chain lengths, spare and decap cells) are those of release 2.2 (run record "Release 2.2"), where a section does not name another release.
 
 Hand-off views
 --------------
@@ -109,7 +109,7 @@ Supply
 
 The block has one supply of 1.8 V, on the nets ``VPWR`` and ``VGND``. Its supply pins are 68 horizontal met5 straps of each net across the whole core, 1.6 um wide and 27.2 um apart for each net, the first ``VGND`` strap 17.68 um and the first ``VPWR`` strap 31.28 um above the die's lower edge. met5 is the kit's top metal, so the chip cannot reach a strap from above: its own met5 straps, at the same heights, must meet the block's at the block's west and east outline. The macros join the straps through their met4 rings inside the block, and there are no other supply pins.
 
-The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of releases 2.2 and 2.3 at 100 MHz, with 6 mW for each macro and the power of the sustained workload of release 2.3 (68.9 mW in all, 48.4 mW of it an estimate for the macros), the static drop inside the block is 3.32 mV on ``VPWR`` and 3.19 mV on ``VGND``, 0.18% of the supply, against the specification's 3% a rail. Release 2.2's workload gave 3.31 mV, release 2.1 dropped 6.13 mV, and release 1.2 at 80 MHz 5.52 and 5.34 mV. The block takes about a sixteenth of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. A workload that selects the memories more often draws more (section Gated SRAM clocks).
+The sign-off IR check feeds the block at exactly those strap ends, both ends of every strap, 136 points a net. In the layout of releases 2.2 and 2.3 at 100 MHz, with 6 mW for each macro and the power of sustained traffic (81.25 mW in all, 53.7 mW of it an estimate for the macros), the static drop inside the block is 4.28 mV on ``VPWR`` and 3.71 mV on ``VGND``, 0.24% of the supply, against the specification's 3% a rail (run record "Power on sustained traffic"). Averaged over the whole workload run of release 2.3 (68.9 mW) it was 3.32 and 3.19 mV. Release 2.2's workload gave 3.31 mV, release 2.1 dropped 6.13 mV, and release 1.2 at 80 MHz 5.52 and 5.34 mV. The block takes about 8% of the 3%, and the chip's grid up to the strap ends may use the rest, as long as both drops together stay within 3%. A workload that selects the memories more often draws more (section Gated SRAM clocks).
 
 Clocks and resets
 -----------------
@@ -141,9 +141,9 @@ Gated SRAM clocks
 
 Each of the 16 macro clock pins sits behind a clock gate of its own (sky130_fd_sc_hd__sdlclkp_4 beside the pin), enabled by its port's select for the coming edge, so a macro sees a clock edge only in a cycle in which its port is accessed, and in every cycle of scan shift. The block's ``clk`` pin drives one clock buffer, as before, and the gates are inside the block's tree and its insertion delay.
 
-The chip's power estimate must therefore follow the workload. The macros' view charges 13.81 pJ for each edge at a running clock pin, so a memory port (two pins) costs 5.52 mW at 100 MHz when it is selected in every cycle and nothing when it is not. The sustained workload of release 2.3, which reads templates and scripts back over the ring while it streams, selects the ports in 4.7% of their cycles in all, and the block then takes 68.9 mW, 48 mW of it the 6 mW a macro that the requirements count. A workload with the sum s of the eight ports' selected shares takes about 68.9 + 5.52 x (s - 0.047) mW, so 113 mW with every port selected in every cycle, and the 80 mW of the grade's limits hold while s stays below about 2.06. Every one of the block's 70 clock gates opens in that workload. In scan shift at 25 MHz every gate is open and the macro clock pins take 11.0 mW. The figures rest on the SRAM's typical-only view and are estimates.
+The chip's power estimate must therefore follow the workload. The macros' view charges 13.81 pJ for each edge at a running clock pin, so a memory port (two pins) costs 5.52 mW at 100 MHz when it is selected in every cycle and nothing when it is not. On sustained traffic, both directions at full rate with replies, scripted 1,024-byte packets, capture and ring readback together, template port A is selected in 90.9% of the cycles and the eight ports' shares sum to 0.994. The block then takes 81.25 mW, 48 mW of it the 6 mW a macro that the requirements count, which is over the 80 mW of the grade's limits and open (run record "Power on sustained traffic"). A workload with the sum s of the eight ports' selected shares takes about 81.25 + 5.52 x (s - 0.994) mW, so about 120 mW with every port selected in every cycle. Averaged over the whole workload run, whose setup and capture readback take 95% of its cycles, release 2.3 gave 68.9 mW, and a chip budget should not take that figure for a streaming block. Every one of the block's 70 clock gates opens in the workload run, and 32 of them in the stream. In scan shift at 25 MHz every gate is open and the macro clock pins take 11.0 mW. The figures rest on the SRAM's typical-only view and are estimates.
 
-The chip's clock tree sees the same load at the ``clk`` pin whatever the gates do. The clock network inside the block takes 9.35 mW on the sustained workload of releases 2.2 and 2.3 (release 2.1: 9.73 mW), most of it in the buffers that run in every cycle, so a chip clock power estimate may take that figure at 100 MHz and scale it with the frequency.
+The chip's clock tree sees the same load at the ``clk`` pin whatever the gates do. The clock network inside the block takes 9.40 mW on sustained traffic and 9.35 mW averaged over the whole workload run of releases 2.2 and 2.3 (release 2.1: 9.73 mW), most of it in the buffers that run in every cycle, so a chip clock power estimate may take that figure at 100 MHz and scale it with the frequency.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, at any time and in either order. Each is released through the block's own two-flop synchronizer, so the chip need not synchronize them. A reset of the core alone clears the engine while the ring node keeps forwarding frames and answers accesses with NOT_READY. A reset of the ring alone drops the frame in flight and leaves the engine running. The Foreshore-PXE interface, section Resets, gives the outcome of each in full. At power-up both resets must be asserted, and they may be released in either order. In ``test_mode`` the resets act directly on the registers.
 
@@ -191,7 +191,7 @@ Every logic cell lies within 250 um (Manhattan) of the centre of an island. ``ma
 
 A spare is ``spare_iNN_TYPE_K``, its island's tie cell ``spare_iNN_tie_0`` (sky130_fd_sc_hd__conb_1) and the tie net ``spare_iNN_low``. Every input of a spare is on that net, outputs are open, and the flops (sky130_fd_sc_hd__dfrtp_2) have clock, data and reset tied low, so they are held in reset, off the clock tree and out of the scan chains. A metal-only change takes the spares of the island nearest the fix, disconnects the inputs it needs from the tie net, connects them and the output to the fix's nets, and reroutes only metal and vias. A high input is taken from the tie cell's HI pin, which is open. A register bit made from a spare flop is not in a scan chain. The change lists the spares it uses, one name a line, and ``make check-spares SPARES_USED=FILE`` leaves them out of the tie and load rules. Every spare, tie cell and tie net is dont_touch in the layout database, so repair and resizing leave them alone.
 
-The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,015 pF between the rails in 30,328 cells, 464 pF of it beside the clock buffers and clock gates and 551 pF over the logic in order of its density, each region's share inside the region. The budget follows the power of release 2.2. Releases 2.0 and 2.1 had 1,155 pF, and releases 1.1 and 1.2 1,212 pF. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
+The decap cells (sky130_fd_sc_hd__decap_3 to decap_12) add 1,015 pF between the rails in 30,328 cells, 464 pF of it beside the clock buffers and clock gates and 551 pF over the logic in order of its density, each region's share inside the region. The budget follows the power of release 2.2 averaged over its whole workload run. Derived from the power of sustained traffic it is 1,440.5 pF, 425.5 pF more than placed, and that shortfall is open (Foreshore-PXE specification, section Decoupling). Releases 2.0 and 2.1 had 1,155 pF, and releases 1.1 and 1.2 1,212 pF. No 50 um square of rows holds more than half of its free area in decap cells, so every region keeps room for the buffers of a later change. Fill after routing takes the rest of the rows. The decap cells are in the GDS and the DEF but not in the Verilog netlist, which leaves out fill, taps and decap cells, so a flat LVS of the chip must take them from the layout. The macros' own decoupling is not known from their views.
 
 Metal-only changes
 ------------------

@@ -727,7 +727,7 @@ The pin positions are those of release 1.2, which release 2.0 keeps. The clocks 
 Power
 -----
 
-The block's power is sign-off's figure for the sustained workload at the signed-off period of 10 ns, at the typical corner with typical extraction, with 6 mW counted for each of the eight macros as the requirements state for the IR drop. The limits of the 100 MHz grade hold it to 80 mW at most. ``make power-classes`` sums sign-off's per-instance table by the classes of its power check and reads each macro port's selected share from the workload's activity.
+The block's power is sign-off's figure for the sustained traffic of the workload at the signed-off period of 10 ns, at the typical corner with typical extraction, with 6 mW counted for each of the eight macros as the requirements state for the IR drop. The workload prints the window of its stream (``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``), and sign-off counts the activity inside it alone. The limits of the 100 MHz grade hold the power to 80 mW at most. ``make power-classes`` sums sign-off's per-instance table by the classes of its power check and by unit, reads each macro port's selected share and each clock gate's rate from the window's activity, and lists the window's traffic from a probe run of the workload on the routed netlist, which also counts each gate's openings over the whole run. Releases up to 2.3 took the average over the whole workload run.
 
 Budget
 ^^^^^^
@@ -849,7 +849,57 @@ The workload of release 2.3 streams 80 data packets instead of 24, reads a scrip
 
 The readback ports run at the same share, as the workload reads one template word and one script word in each round. The stream is 4.6% of the workload's 265,000 cycles at 10 ns, and setup and the readback of the capture memory take the rest.
 
-These figures hold for the sustained workload only. A busier workload adds 5.52 mW for each memory port (two clock pins) that is selected in every cycle, so the block takes 5.52 mW x (s - s\ :sub:`0`) more, where s is the sum of the eight ports' selected shares and s\ :sub:`0` = 0.047 that of the sustained workload. With every port selected in every cycle it takes about 113 mW, and the 80 mW limit holds while the shares sum to less than about 2.06. The gated register groups add their clock-pin power in the cycles that load them, at most about 2.6 mW.
+Sustained traffic
+^^^^^^^^^^^^^^^^^
+
+The stream window opens at the core edge that puts the script's first packet on the transmit bus and closes at the edge after the last packet on either bus or the end of the stream's last ring access, whichever comes later. It holds both directions at full rate with their replies, the 80 scripted data packets, capture and the ring readback during the stream, and nothing of setup or of the capture readback. The fetch of the start write's outcome overlaps its first cycles. At 10 ns it runs from 404,125 to 520,235 ns, 11,611 cycles, of which the last 611 hold only the stream's last ring access (run record "Power on sustained traffic"):
+
+.. list-table:: Traffic in the stream window at 10 ns
+   :header-rows: 1
+
+   * - Figure
+     - Window
+   * - Cycles with ``rx_valid``, and with a word of the partner's stream
+     - 100%, 94.0%
+   * - Cycles with ``tx_valid``, and with a word of a packet
+     - 100%, 93.7%
+   * - Replies (link commands among them), scripted data packets
+     - 160 (80), 80
+   * - Capture entries written
+     - 400
+   * - Ring accesses (writes, reads), fetches
+     - 56 (14, 42), 132
+
+On the layout of release 2.2 the window takes 81.25 mW, over the limit of 80 mW, where the whole run of release 2.3 took 68.90 mW:
+
+.. list-table:: Power by class in the stream window against the whole run (mW)
+   :header-rows: 1
+
+   * - Class
+     - Whole run (release 2.3)
+     - Stream window
+   * - SRAM count
+     - 48.00
+     - 48.00
+   * - SRAM view
+     - 0.41
+     - 5.72
+   * - Clock tree
+     - 9.35
+     - 9.40
+   * - Registers
+     - 8.36
+     - 9.39
+   * - Other logic
+     - 2.79
+     - 8.75
+   * - Total
+     - 68.90
+     - 81.25
+
+The macro ports are selected in these shares of the window's cycles: templates A 90.91% and B 0.12%, capture A 3.45% and B never, scripts A 1.36% and B 0.12%. Template port A reads a new word in every payload cycle, and its two clock pins take 5.15 mW. The other logic rises most in the receive and transmit units and in the repeaters of the buses that cross the block, whose scrambled words toggle about half their bits in every cycle. The clock tree runs in every cycle whatever the traffic, and its power hardly moves.
+
+A busier workload adds 5.52 mW for each memory port (two clock pins) that is selected in every cycle, so the block takes 5.52 mW x (s - s\ :sub:`0`) more, where s is the sum of the eight ports' selected shares and s\ :sub:`0` = 0.994 that of the stream window. With every port selected in every cycle it takes about 120 mW. The 80 mW limit is already exceeded at s\ :sub:`0`. The gated register groups add their clock-pin power in the cycles that load them, at most about 2.6 mW.
 
 Power grid
 ----------
@@ -938,6 +988,8 @@ The cells' own capacitance between the rails comes mainly from the nets that do 
 Releases 1.1 and 1.2 took 1,212 pF from the figures of release 1.0. For the 10 ns grade the sign-off extraction of the same layout gives C\ :sub:`wire` of 438.8 pF at the typical corner, and the budget of releases 2.0 and 2.1 is 19.5 x 70.45 - 0.5 x 438.8 = 1,154 pF, placed as 1,155 pF. Each picofarad that a later change adds to the switched capacitance raises the budget by 19.5 pF.
 
 Release 2.2 gates more register clocks and has a clock tree of another structure, so its budget is derived again from the sign-off power of its own layout, routed with the budget of release 2.1 still in place (sustained workload, tt, 10 ns). The cells and the clock tree take 20.45 mW, a C\ :sub:`sw` of 63.11 pF a cycle, of which the clock network takes 9.35 mW, 45.7%. The typical extraction gives C\ :sub:`wire` of 432.9 pF, and the budget is 19.5 x 63.11 - 0.5 x 432.9 = 1,014 pF, placed as 1,015 pF. The SRAM clock gates take the clock pins' charge off the macros, whose supply is their own rings and not the cells' rails (see below), so they change no decap budget.
+
+The budget must follow sustained traffic, so it is derived again from the sign-off power of the stream window on the same layout (run record "Power on sustained traffic"). The cells and the clock tree take 27.53 mW there (81.25 mW less the 53.72 mW of the macros), a C\ :sub:`sw` of 84.97 pF a cycle, and the budget is 19.5 x 84.97 - 0.5 x 432.9 = 1,440.5 pF. The layout of release 2.2 places 1,015.0 pF, 425.5 pF short, and the shortfall is open. The whole run of release 2.3 would have asked 1,017.2 pF, 2.2 pF more than placed. ``make check-decap-window`` derives the budget from the sign-off report and counts the decap cells of the routed DEF.
 
 .. list-table:: Decap cells, capacitance between the rails at tt_025C_1v80 and 1.8 V
    :header-rows: 1
@@ -1226,7 +1278,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - Run
      - Content
    * - workload
-     - the whole rule table loaded and every counter cleared, then 80 data packets in both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power and the traces for the comparison. Each round of ring traffic reads a template word and a script word back, and the CRC-16 error is armed after every k-th round, with k set from the ring time of the first round so that 12 armings fit the stream at the core period. The run fails with fewer than 4 headers corrupted or with bit 2 of ``CONTROL`` read back at one value only
+     - the whole rule table loaded and every counter cleared, then 80 data packets in both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power in the window from the first scripted packet to the end of the stream's last packet and ring access, which it prints, and the traces for the comparison. Each round of ring traffic reads a template word and a script word back, and the CRC-16 error is armed after every k-th round, with k set from the ring time of the first round so that 12 armings fit the stream at the core period. The run fails with fewer than 4 headers corrupted or with bit 2 of ``CONTROL`` read back at one value only
    * - replies
      - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header with each outcome seen, ``PACING`` writes outside 16 to 32, and a ``TX_SEQUENCE`` write acting one edge after a ``CONTROL`` write performed in the same cycle
    * - rxerrors
@@ -1274,3 +1326,5 @@ A directed test of the sky130 memory wrapper (``make ram-clock-gate``) runs ``px
 A directed test of the sequencer alone (``make seq-opcode``) was written for control mutant 104 of the sign-off mutant check, which inverts the match of the opcode case in the logic of the error bit. The mutant changes the bit only in the cycle of the stop, where it sets the bit a cycle late, and after a restart that follows an unknown opcode, where it sets the bit again. The testbench of release 2.2 gave unknown opcodes but held the bit as unknown after such a restart, so the mutant survived it. The sequencer run now compares the bit exactly and catches the mutant. The test runs the sequencer on a model of the script memory with the timing of section Memories, loads its scripts through the ring write port and reads them back. Each opcode from 5 to 15, at the start address or after a DELAY of 0, must stop the sequencer at its own address with ``SEQ_STATUS`` bit 10 set, and the bit must hold while the sequencer stays stopped. A script of every known opcode must run with the bit low in every cycle, each descriptor taking the cycles of a DELAY of 0 plus its wait, and every start must clear the bit in the first cycle after it. Its fault case plants the mutant, and the test must fail on it.
 
 The workload run is also simulated on the IHP reference netlist and on the routed sky130 netlist, both without delays and from the same stimulus, so the crossings resolve alike. Their traces of valid transmit words and of capture writes must be identical. Results are given in the run record.
+
+A probe run of the workload on the routed netlist (``make power-window``) counts the traffic of the stream window that sign-off's workload run printed, and each clock gate's openings over the whole run and inside the window. ``make power-classes`` fails where a gate never opens in the whole run, and where the probe's window, or the gates that it sees open in the window, differ from sign-off's activity.

@@ -285,3 +285,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 373,602
+   * - :doc:`024-power-on-sustained-traffic`
+     - e7e0411
+     - ``make -k signoff``, SIGNOFF OPEN with 29 checks passed and the power goal open, 81.25 mW in the stream window against 80; decap budget 1,440.5 pF against 1,015.0 placed, open; release 2.2's layout rebuilt byte for byte; releases 2.3 and 2.2 rebuilt with their own limits, SIGNOFF PASS
+     - +0.773
+     - 0
+     - 0.121
+     - 0
+     - 0 (deck)
+     - 373,602
