@@ -8,7 +8,7 @@ On the window the block takes 81.25 mW, 1.25 mW over the goal, and the decap bud
 Window
 ------
 
-The workload prints the window as two figures. It opens at the core edge that puts the script's first packet on the transmit bus, since the script's first descriptor is that packet's SEND, and closes at the edge after the last packet on either bus or at the end of the stream's last ring access, whichever comes later. The start write's cycle A lies a few cycles before the first packet, which the bench cannot see at the ports, so those fetch cycles of the sequencer stay outside. The fetch of the start write's outcome overlaps the first packet, and the window holds it. Nothing of setup or of the capture readback falls inside. The bench's only change is the window, and the empty tb/pending was removed, since sign-off takes one list of open items:
+The workload prints the window as two figures. It opens at the core edge that puts the script's first packet on the transmit bus, since the script's first descriptor is that packet's SEND, and closes at the edge after the last packet on either bus or at the end of the stream's last ring access, whichever comes later. The start write's cycle A lies a few cycles before the first packet, which the bench cannot see at the ports, so the sequencer's descriptor fetch before it stays outside. The fetch of the start write's outcome overlaps the first packet, and the window holds it. Nothing of setup or of the capture readback falls inside. The bench's only change is the window, and the empty tb/pending was removed, since sign-off takes one list of open items:
 
 .. code-block:: text
 
@@ -60,7 +60,7 @@ The workload prints the window as two figures. It opens at the core edge that pu
    +      $display("FIGURE stream_end_ns %.3f", stream_end_ns);
    +
 
-The window's guard was seen to fail on a copy of the bench without the line that sets the start ("BENCH FAIL bench: the workload's stream window is empty"). At 10 ns the window runs from 404,125 to 520,235 ns, 11,611 of the run's 265,024 cycles, in sign-off's simulator and in the own one alike. The last packet ends at 514,125 ns, so the last 611 cycles hold only the stream's last ring access, a CONTROL readback that waits for its corrupted header.
+The window's guard was seen to fail on a copy of the bench without the line that sets the start ("BENCH FAIL bench: the workload's stream window is empty"). At 10 ns the window runs from 404,125 to 520,235 ns, 11,611 of the run's 265,024 cycles, in sign-off's simulator and in the own one alike. The last packet ends at 514,125 ns, so the last 611 cycles hold only the end of the stream's last ring round, which the bench lets finish after the script has stopped.
 
 ``make power-window`` runs the workload again on the routed netlist, in the simulator of the own tests, with a probe that counts the traffic inside the window that sign-off's workload log printed, and each clock gate's rising edges over the whole run and inside the window. ``make power-classes`` reads it beside sign-off's tables:
 
@@ -101,6 +101,8 @@ Sign-off
    SIGNOFF OPEN pxe100 (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
 Every own script and fault case passed but ``make check-decap-window``, which is open as ``decap-window`` (section Power, IR drop and decoupling), so make exited 2. The traces of the IHP and routed sky130 netlists are equal, 264,968 transmit words and 400 capture entries, as in release 2.3.
+
+``make -k signoff`` on a fresh clone of commit 66adecb, with build/ and HOME empty, ended the same way after 25 min 11 s: SIGNOFF OPEN with 30 checks passed (the record check among them, 20 of 20, on the renewed runs/signoff.csv) and the goals open on power_mw alone, 81.25 mW, with the IR drop at 4.28 mV. Every own script and fault case passed but ``make check-decap-window``, which reported the same 425.5 pF shortfall. Its routed DEF is byte for byte that of the run above and of release 2.2. CI (``.ci/run`` on a fresh clone of 66adecb with an empty HOME) passed 21 steps in 8 min 57 s.
 
 Power, IR drop and decoupling
 -----------------------------
