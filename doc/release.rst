@@ -53,15 +53,14 @@ Each release is rebuilt from its own commit, whose Makefile, configurations and 
 
 Release 1.2 was rebuilt so from commit c66603d, beside the runs of release 2.0, with an empty HOME and the locked limits of release 1.2 beside it (run record "Release 1.2 rebuilt from its commit"). ``make signoff`` exited 0 after 1 hour 51 minutes: SIGNOFF PASS for pxe with 31 checks and for pxe-eco with 32, every own script passed with its fault case caught, the traces were equal (78,105 transmit words on the 1.1 layout, 78,214 on the changed layout, 120 capture entries each), and both routed DEFs, the changed netlist and the changed layout's LEF came out byte for byte as in the earlier clean rebuilds and as committed under views/release-1.2.
 
-Releases 2.0 to 2.2 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte. The release run of 2.2 ran in a worktree of commit d93f7d3 with an empty build folder, after ``make synth gds views`` there. Release 2.2's locked limits hold the power goal of 80 mW, which release 2.1's did not, so release 2.1 is rebuilt with the limits that it was released with. Release 2.3 takes release 2.2's locked limits and locked design files. Its release run ran in a worktree of commit 5b70894 with an empty build folder, after ``make synth gds views`` there, and the routed DEF, the routed netlist and the synthesized netlist came out byte for byte as in the release run of 2.2. Releases 2.2 and 1.2 were rebuilt so from commits 1c7e682 and c66603d beside the runs of release 2.3, and both ended SIGNOFF PASS with their released figures (run record "Release 2.3"). The limits that followed release 2.3 measure power over the stream window, so releases 2.3 and 2.2, like release 1.2, are rebuilt with the locked files of their own release in the folder beside the checkout, the copies that each commit holds:
+Releases 2.0 to 2.2 rebuild from their commits in the same way, with the locked limits of the 100 MHz grade beside them. The release run of 2.1 ran so in a worktree of commit d987e95 with an empty build folder, and the flow rebuilt the routed DEF of 2fa7439 byte for byte. The release run of 2.2 ran in a worktree of commit d93f7d3 with an empty build folder, after ``make synth gds views`` there. Release 2.2's locked limits hold the power goal of 80 mW, which release 2.1's did not, so release 2.1 is rebuilt with the limits that it was released with. Release 2.3 takes release 2.2's locked limits and locked design files. Its release run ran in a worktree of commit 5b70894 with an empty build folder, after ``make synth gds views`` there, and the routed DEF, the routed netlist and the synthesized netlist came out byte for byte as in the release run of 2.2. Releases 2.2 and 1.2 were rebuilt so from commits 1c7e682 and c66603d beside the runs of release 2.3, and both ended SIGNOFF PASS with their released figures (run record "Release 2.3"). The limits that followed release 2.3 measure power over the stream window, so releases 2.3 and 2.2, like release 1.2, are rebuilt with the locked files of their own release, the copies that each commit holds, in the folder that sign-off's lock check reads beside the checkout:
 
 .. code-block:: text
 
    git worktree add DIR/main 6ba7c62
-   for file in LOCKED_FILES; do git -C DIR/main show 6ba7c62:$file > DIR/shared/lock/$file; done
    cd DIR/main && make signoff
 
-LOCKED_FILES are the 62 files of the lock: the constraints, the flow scripts, the RTL, the synthesis script and signoff/pxe100.limits.toml. Releases 2.3 and 2.2 were rebuilt so from commits 6ba7c62 and 1c7e682 beside the runs of the stream window, side by side with an empty HOME, and both ended SIGNOFF PASS with 31 checks and their released figures, 68.90 and 68.81 mW, after 25 minutes each (run record "Power on sustained traffic").
+The locked files are 62: the constraints, the flow scripts, the RTL, the synthesis script and signoff/pxe100.limits.toml. Releases 2.3 and 2.2 were rebuilt so from commits 6ba7c62 and 1c7e682 beside the runs of the stream window, side by side with an empty HOME, and both ended SIGNOFF PASS with 31 checks and their released figures, 68.90 and 68.81 mW, after 25 minutes each (run record "Power on sustained traffic").
 
 Release 2.3
 -----------
