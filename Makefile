@@ -22,11 +22,12 @@ include tools/seq_opcode.mk
 include tools/bench_sweep.mk
 include tools/mutant95.mk
 include tools/power_window.mk
+include tools/eco.mk
 include model/model.mk
 
 .PHONY: all ci bench mutants coverage early signoff signoff-run signoff-scripts
 
-all: gds views picture picture-trunk clock-report clock-report-typical
+all: gds views picture picture-trunk clock-report clock-report-typical eco-gds eco-views
 
 # function checks of the sign-off command on the sources
 bench:
@@ -44,7 +45,8 @@ early: place
 
 # what every landing runs
 CI_STEPS := bench bench-sweep mutants coverage check-macro-hold check-macro-hold-fault descrambler-equivalence descrambler-equivalence-fault \
-  rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault
+  rule-read-cycle rule-read-cycle-fault ram-clock-gate ram-clock-gate-fault seq-opcode seq-opcode-fault mutant95-proof mutant95-proof-fault place-report place-equivalence early check-floorplan check-floorplan-fault \
+  eco-bench eco-bench-fault eco-bench-sweep
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)
@@ -60,7 +62,8 @@ routed_netsim := NETSIM_SKY130_NETLIST=$(PNR_RESULTS)/final.v NETSIM_XCHECK_NETL
 # the finishing stage writes these beside its database
 $(PNR_RESULTS)/final.v $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.odb ;
 
-signoff: signoff-run signoff-scripts
+# the frozen layout, then the change on it in its own configuration (tools/eco.mk)
+signoff: signoff-run signoff-scripts eco-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs
 SIGNOFF_FLAGS ?=
