@@ -236,7 +236,7 @@ A link command is complete after its 4th symbol after the framing. It is good wh
 
 A payload runs from SDP SDP SDP EPF to END END END EPF. Its last four bytes are its CRC-32, and a payload whose CRC-32 is wrong counts in ``CRC32_ERRORS``. A payload ended by EDB EDB EDB EPF counts in neither. Payload bytes are not captured.
 
-Inside a packet, a special symbol other than those of its own end sequence, a SKP, or a payload longer than 1,028 bytes before its end ends the packet as truncated. A truncated packet counts in ``FRAMING_ERRORS`` and is neither matched nor captured. A framing sequence that is not whole outside a packet is ignored.
+Inside a packet, a special symbol other than those of its own end sequence, a SKP, or a payload longer than 1,028 bytes before its end ends the packet as truncated, as does an EPF that does not end an end sequence. A truncated packet counts in ``FRAMING_ERRORS`` and is neither matched nor captured. A framing sequence that is not whole outside a packet is ignored.
 
 A framing or end sequence is four consecutive symbols of valid words, so a SKP inside one breaks it. A whole framing sequence inside a packet truncates that packet, and the new packet starts. SDP SDP SDP EPF starts a payload anywhere, not only after a data packet header. An end sequence that starts but is not completed (for example END END followed by a data symbol) truncates the payload. A payload of fewer than four bytes before its end counts as a CRC-32 error.
 
@@ -317,7 +317,7 @@ Logical idle is the data byte 0x00, scrambled. A valid word with no packet word 
 Templates
 ^^^^^^^^^
 
-A template is a run of 64-bit words in the template memory. Word 0 holds DW0 in bits [31:0] and DW1 in bits [63:32]. Word 1 holds DW2 in bits [31:0] and the link control word's bits [10:3] in bits [42:35]. Bits [34:32] and [63:43] of word 1 are not used. A data packet's payload follows from word 2, eight bytes a word, byte 0 in bits [7:0]. For a scripted link command, word 0 bits [10:0] are the link command word's bits [10:0].
+A template is a run of 64-bit words in the template memory. Word 0 holds DW0 in bits [31:0] and DW1 in bits [63:32]. Word 1 holds DW2 in bits [31:0] and the link control word's bits [10:3] in bits [42:35]. Bits [34:32] and [63:43] of word 1 are not used. A data packet's payload follows from word 2, eight bytes a word, byte 0 in bits [7:0]. Template word 0 follows word 511. For a scripted link command, word 0 bits [10:0] are the link command word's bits [10:0].
 
 The block fills in the link control word's sequence number, its CRC-5, the header's CRC-16, the link command's CRC-5 and the payload's CRC-32.
 
@@ -345,7 +345,7 @@ Pacing
 Order on the transmit bus
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A packet, once its first word is scheduled, takes every valid cycle until its last word. A new packet is scheduled in a valid cycle when no packet is in progress, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 2, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected. A header cut short by a K symbol sampled at edge C (a new framing inside it) is never selected. Its hold ends in cycle C + 1, so a SEND ready in cycle C + 2 is scheduled, unless a header framed since holds it.
+A packet, once its first word is scheduled, takes every valid cycle until its last word. A new packet is scheduled in a valid cycle when no packet is in progress, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A selection that arrives as the head leaves a full queue takes the freed entry. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 2, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected. A header with a CRC error holds SEND as long as a good header that hits no rule. A header cut short by a K symbol sampled at edge C (a new framing inside it) is never selected. Its hold ends in cycle C + 1, so a SEND ready in cycle C + 2 is scheduled, unless a header framed since holds it.
 
 Sequencer
 ---------
@@ -365,7 +365,7 @@ The sequencer runs descriptors from the script memory, starting at ``SEQ_START``
      - stops the sequencer
    * - 1
      - SEND
-     - [8:0] template address, [10:9] packet kind (0 header packet, 1 data packet, 2 link command), [18:11] payload words P (1 to 128, data packet only; 0 counts as 128)
+     - [8:0] template address, [10:9] packet kind (0 header packet, 1 data packet, 2 link command, 3 not allowed), [18:11] payload words P (data packet only, 1 to 128 with 0 counting as 128, and 129 to 255 not allowed)
      - sends one packet from the template, then goes on as soon as the packet is scheduled
    * - 2
      - WAIT
@@ -384,12 +384,14 @@ The sequencer runs descriptors from the script memory, starting at ``SEQ_START``
      -
      - unknown, stops with the error bit set
 
-Bit 59 of any descriptor (MARK) raises the sequencer mark event when the descriptor starts. A WAIT records why it ended in ``SEQ_STATUS``. A WAIT with no mask bit and no timeout waits until the sequencer is stopped. LOOP keeps one count, so loops don't nest. A LOOP reached with no count running loads its count. While the count is not zero, the LOOP decrements it and jumps, and when it is zero the LOOP goes on to the next descriptor, ready to load again. A start ends a running loop and clears its count.
+Bit 59 of any descriptor (MARK) raises the sequencer mark event for that descriptor. A WAIT records why it ended in ``SEQ_STATUS``. A WAIT with no mask bit and no timeout waits until the sequencer is stopped. LOOP keeps one count, so loops don't nest. A LOOP reached with no count running loads its count. While the count is not zero, the LOOP decrements it and jumps, and when it is zero the LOOP goes on to the next descriptor, ready to load again. A start ends a running loop and clears its count.
+
+A start performed in cycle A (section Register access) fetches the first descriptor from cycle A + 2. Each descriptor takes three cycles to fetch and decode. A SEND can then be scheduled from the next cycle, a DELAY of n and a WAIT's timeout of n take n cycles, and LOOP, STOP and a DELAY of 0 go straight on. A descriptor's first cycle follows the last cycle of the descriptor before it, so a SEND first in the script puts its first word on the transmit bus in cycle A + 10 at the earliest. Descriptor 0 follows descriptor 511.
 
 Capture
 -------
 
-The capture unit writes 128-bit entries into the capture memory (512 entries), one entry a cycle at most. It keeps a 48-bit timestamp, which counts core cycles from 0 after the core reset. An event's timestamp is the value that the counter takes at the edge that samples the event's last symbol into the receive input register. A read of ``TIMESTAMP_LOW`` performed in cycle A (section Register access) returns the value that the counter took at edge A - 1. It is therefore one less than the timestamp of an event sampled at edge A, at the end of the read's cycle.
+The capture unit writes 128-bit entries into the capture memory (512 entries), one entry a cycle at most. It keeps a 48-bit timestamp, which counts core cycles (0 in reset, 1 at the first active edge). An event's timestamp is the value that the counter takes at the edge that samples the event's last symbol into the receive input register. A read of ``TIMESTAMP_LOW`` performed in cycle A (section Register access) returns the value that the counter took at edge A - 1. It is therefore one less than the timestamp of an event sampled at edge A, at the end of the read's cycle.
 
 .. list-table:: Capture entry
    :header-rows: 1
@@ -417,34 +419,43 @@ The capture unit writes 128-bit entries into the capture memory (512 entries), o
 
 Header flags: bit 64 CRC-16 right, bit 65 CRC-5 right, bit 66 rule hit, bits [71:67] winning rule. Link command flags: bit 64 CRC-5 right, bit 65 copies equal. Unused bits are zero.
 
-A header gives two entries, written in consecutive cycles. ``CAPTURE_CONTROL`` chooses the events: bit 2 headers, bit 3 link commands, bit 4 only headers with a rule hit. Capture starts when bit 0 (enable) is written with 1, at once if bit 8 is 0, or else at the first cycle in which the ``trig_in`` line ``CAPTURE_CONTROL[10:9]`` is high. It stops when bit 0 is written with 0, when the ``trig_in`` line ``CAPTURE_CONTROL[14:13]`` is high with bit 12 set, or when the memory is full and bit 1 (wrap) is 0. With wrap set, entry 0 follows entry 511 and the wrapped bit of ``CAPTURE_STATUS`` is set. An event that arrives while capture is running but can't be written, because the memory is full in stop mode, counts in ``CAPTURE_OVERFLOWS``. Each write of ``CAPTURE_CONTROL`` with bit 0 set restarts capture: it clears the write pointer, the wrapped and stopped bits and any event not yet written. In stop mode capture stops once 512 entries have been written. A header event that finds only one entry left counts as an overflow, since both its entries must fit.
+A header gives two entries, written in consecutive cycles. ``CAPTURE_CONTROL`` chooses the events. Bit 2 selects headers and bit 3 link commands, and bit 4 limits the headers of bit 2 to those with a rule hit. Capture starts when bit 0 (enable) is written with 1, at once if bit 8 is 0, or else at the first cycle in which the ``trig_in`` line ``CAPTURE_CONTROL[10:9]`` is high. It stops when bit 0 is written with 0, when the ``trig_in`` line ``CAPTURE_CONTROL[14:13]`` is high with bit 12 set, or when the memory is full and bit 1 (wrap) is 0. A start line first high in cycle c captures events whose last symbol is sampled at edge c - 5 or later, and a stop line first high in cycle c captures none sampled from edge c - 5 on. With wrap set, entry 0 follows entry 511 and the wrapped bit of ``CAPTURE_STATUS`` is set. An event that arrives while capture is running but can't be written, because the memory is full in stop mode, counts in ``CAPTURE_OVERFLOWS``. Each write of ``CAPTURE_CONTROL`` with bit 0 set restarts capture: it clears the write pointer, the wrapped and stopped bits and any event not yet written. A restart performed in cycle A with bit 8 at 0 captures events whose last symbol is sampled at edge A - 5 or later, and clears earlier ones not yet written. In stop mode capture stops once 512 entries have been written. A header event that finds only one entry left counts as an overflow, since both its entries must fit.
 
 Triggers
 --------
 
-``trig_in`` is sampled at every ``clk`` edge. Each ``trig_out`` line gives a pulse of one cycle for the source that ``TRIGGER_SELECT`` byte i chooses:
+``trig_in`` is sampled at every ``clk`` edge. Each ``trig_out`` line gives a pulse of one cycle for the source that ``TRIGGER_SELECT`` byte i chooses. The pulse is on the port in the cycle given below, where E is the edge that samples the event's last symbol, c the first cycle in which the ``trig_in`` line is high, and A the cycle of a register access (section Register access).
 
 .. list-table::
    :header-rows: 1
 
    * - Bits [7:5]
      - Source
+     - Pulse
    * - 0
      - off
+     -
    * - 1
      - a hit of the rule in bits [4:0]
+     - E + 8
    * - 2
      - sequencer mark
+     - fifth cycle counted from the first of the marked descriptor (section Sequencer), so A + 6 for the first descriptor of a start performed in cycle A
    * - 3
      - a capture entry written
+     - E + 9 for the first entry of an event that finds no entry waiting, and one cycle after the entry before for each other entry
    * - 4
      - capture started
+     - c + 3 for the start line, A + 3 for a write that starts capture
    * - 5
      - capture stopped
+     - c + 3 for the stop line, A + 3 for a write that stops capture, E + 9 for the event that fills the memory
    * - 6
      - any rule hit
+     - E + 8
    * - 7
      - reply overflow
+     - E + 8, for the header whose reply is dropped
 
 Ring
 ----
@@ -465,7 +476,7 @@ The register ring links the instrument's blocks. A frame has eight symbols on co
    * - 4 to 7
      - data, high byte first
 
-The node forwards every symbol two ``ring_clk`` cycles after it arrives: a symbol on ``ring_in_data`` in the cycle that ends at edge a is on ``ring_out_data`` in the cycle that starts at edge a+2. A frame whose status is 0 and whose hop count is 0 is taken by this node. The node writes its status into symbol 1 and, for a fetch that returns data, the data into symbols 4 to 7, and forwards the hop count of 0. A frame whose status is 0 and whose hop count is not 0 is forwarded with the hop count less one. A frame with a status other than 0 is forwarded unchanged. Bit 7 of symbol 1 of a taken frame is the node's reset-seen flag. Command 0 is never taken.
+The node forwards every symbol two ``ring_clk`` cycles after it arrives: a symbol on ``ring_in_data`` in the cycle that ends at edge a is on ``ring_out_data`` in the cycle that starts at edge a+2. A frame whose status is 0 and whose hop count is 0 is taken by this node. The node writes its status into symbol 1 and, for a fetch that returns data, the data into symbols 4 to 7, and forwards the hop count of 0. A frame whose status is 0 and whose hop count is not 0 is forwarded with the hop count less one. A frame with a status other than 0 is forwarded unchanged. Bit 7 of symbol 1 of a taken frame is the node's reset-seen flag. Command 0 is never taken. The node decides its answer to a frame at the ring edge after the one that samples symbol 1, which is the edge that launches symbol 0 on ``ring_out_data``.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -511,21 +522,43 @@ The node forwards every symbol two ``ring_clk`` cycles after it arrives: a symbo
 
 The node holds one access at a time. A write is open until the core has performed it. A read is open until a FETCH has returned its data. A WRITE or READ that arrives while an access is open, or while the handshake of an earlier access is still closing, is answered BUSY and has no effect. Data returned by DONE are read at the moment the core performed the read.
 
-The node and the core exchange an access by a four-phase request and acknowledge. An access is performed in the core exactly once. Every access completes in bounded time, since the functional users leave each memory port free at least once a packet.
+The node and the core exchange an access by a four-phase request and acknowledge. An access is performed in the core exactly once. Its steps take the times below, where r is the ring edge that samples the last symbol of the WRITE or READ frame. A memory access, which is a write to the odd address of a script or template entry or a read of a script or template word or of word 0 of a capture entry, has its cycle A in the same place and then waits for its memory.
+
+.. list-table:: Handshake timing
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Request to the core
+     - raised at ring edge r + 3
+   * - Cycle A
+     - ends at the seventh core edge after ring edge r + 3, so 3 ring cycles and 6 to 7 core cycles after edge r
+   * - Wait w of a memory access for a free port cycle
+     - at most 1 core cycle for the script memory and 128 for the template memory (a 128-word payload at a ``PACING`` of 32). A capture readback waits for a cycle without a capture write, so link commands in every valid word, faster than a 5 Gb/s line delivers them, hold it until they pause
+   * - Acknowledge
+     - at the end of cycle A, or of cycle A + 1 + w for a memory write and A + 3 + w for a memory read
+   * - FETCH answered DONE or IDLE
+     - decided at the fourth ring edge after the acknowledge or later, and PENDING before
+   * - BUSY of the closing handshake
+     - to a WRITE or READ decided from edge D, the first at which a FETCH answers DONE or IDLE, up to the second ring edge after the third core edge after edge D - 1
+   * - NOT_READY after a core reset
+     - to frames decided before the fourth ring edge after the third core edge after the later of the release and the third ring edge after the reset began
+
+At 25 MHz on the ring and 80 to 100 MHz in the core, a FETCH decided at ring edge r + 9 or later answers a register access with DONE or IDLE (r + 8 at 100 MHz), and a template access waits at most 40 ring cycles for its port (32 at 100 MHz). The closing handshake answers BUSY up to edge D + 1, and NOT_READY ends at most 5 ring cycles after the later of the release and the third ring edge after the reset began.
 
 Resets
 ^^^^^^
 
-A core reset alone clears the engine: ``tx_valid`` is low, receive words are ignored, capture and the sequencer stop, rules are disabled, counters, the timestamp and the sequence numbers are 0, ``PACING`` is 32, and the CRC-16 error is disarmed. The memories keep their contents. The ring keeps forwarding frames. The node drops its request, answers WRITE, READ and FETCH with NOT_READY, and sets its reset-seen flag. An access open at the core reset is lost, whatever its phase. The node accepts accesses again only after it has seen the core leave reset, however short the reset was. After its reset the core ignores a request until it has seen it low, so an access is never performed twice.
+A core reset alone clears the engine: ``tx_valid`` is low, receive words are ignored, capture and the sequencer stop, rules are disabled, counters, the timestamp and the sequence numbers are 0, ``PACING`` is 32, and the CRC-16 error is disarmed. The memories keep their contents. The ring keeps forwarding frames. The node drops its request, answers WRITE, READ and FETCH with NOT_READY, and sets its reset-seen flag. The node sees the reset through its synchronizer, so frames decided at the first two ring edges after a core reset begins are answered from the node's state before it. A WRITE or READ accepted then is lost, and a FETCH may return DONE with the data read before the reset. An access open at the core reset is otherwise lost, whatever its phase. The node accepts accesses again only after it has seen the core leave reset, however short the reset was. After its reset the core ignores a request until it has seen it low, so an access is never performed twice.
 
-A ring reset alone drops the frame in flight. While it lasts ``ring_out_frame`` is low and the node takes nothing. A request already raised to the core is not cancelled: a write completes in the core, and a read completes but its data are dropped. After the ring reset no access is open, so a FETCH returns IDLE, and a new WRITE or READ is answered BUSY until the old handshake has closed. The ring reset clears the reset-seen flag. The engine runs on.
+A ring reset alone drops the frame in flight. A WRITE or READ whose frame the ring reset cuts is not performed, and one whose frame has gone out whole, its last symbol sampled by the next node at ring edge r + 3, is performed. While it lasts ``ring_out_frame`` is low and the node takes nothing. A request already raised to the core is not cancelled: a write completes in the core, and a read completes but its data are dropped. After the ring reset no access is open, so a FETCH returns IDLE, and a new WRITE or READ is answered BUSY until the old handshake has closed. The ring reset clears the reset-seen flag. The engine runs on.
 
 Each reset is released through a two-flop synchronizer in its own domain. The first rising edge of a clock at which its domain's registers can change is the third one after the reset port rises, and an access or receive word in that cycle is taken. In ``test_mode`` the reset ports act directly.
 
 Registers
 ---------
 
-Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and unused addresses return 0, and writes to them are ignored. Counters are 16 bits, stop at 0xFFFF, and are cleared by any write.
+Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and unused addresses return 0, and writes to them are ignored. Counters are 16 bits, stop at 0xFFFF, and are cleared by any write. Each counter counts its event at the edge given in the table, where E is the edge that samples the event's last symbol (for a payload, the EPF of its end sequence), C the edge that samples the symbol that truncates a packet (for a payload that is too long, its 1,029th byte), and B the cycle in which a packet's first word is on the transmit bus. A read performed in cycle A returns the counts made up to edge A - 1, and a clearing write performed in cycle A also discards a count made at edge A.
 
 .. list-table::
    :header-rows: 1
@@ -574,22 +607,22 @@ Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and un
      - ``SEQ_STATUS``
      - read
      - 0
-     - [8:0] current descriptor, [9] running, [10] error, [12:11] end of the last WAIT (0 none, 1 rule, 2 trigger, 3 timeout), [17:13] its rule, [31:18] low 14 bits of the loop count
+     - [8:0] current descriptor (once stopped, the STOP or unknown descriptor, or the descriptor that was running or being fetched when a stop write acted), [9] running, [10] error, [12:11] end of the last WAIT (0 none, 1 rule, 2 trigger, 3 timeout, and when several end a WAIT in one cycle, the rule, else the trigger, else the timeout), [17:13] its rule (0 unless a rule ended it), [31:18] low 14 bits of the loop count
    * - 0x0010
      - ``CAPTURE_CONTROL``
      - read, write
      - 0
-     - [0] enable, [1] wrap, [2] headers, [3] link commands, [4] hits only, [8] start on trigger, [10:9] start line, [12] stop on trigger, [14:13] stop line
+     - [0] enable (reads as written, ``CAPTURE_STATUS`` bit 11 shows whether capture runs), [1] wrap, [2] headers, [3] link commands, [4] hits only, [8] start on trigger, [10:9] start line, [12] stop on trigger, [14:13] stop line
    * - 0x0011
      - ``CAPTURE_STATUS``
      - read
      - 0
-     - [8:0] next entry, [9] wrapped, [10] waiting for the start trigger, [11] running, [12] stopped by trigger or full
+     - [8:0] next entry (0 once the memory is full in stop mode), [9] wrapped, [10] waiting for the start trigger, [11] running, [12] stopped by trigger or full
    * - 0x0012
      - ``CAPTURE_OVERFLOWS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 9
    * - 0x0013
      - ``TIMESTAMP_LOW``
      - read
@@ -609,52 +642,52 @@ Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and un
      - ``HEADERS_GOOD``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0021
      - ``LINK_COMMANDS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0022
      - ``CRC5_ERRORS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0023
      - ``CRC16_ERRORS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0024
      - ``CRC32_ERRORS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0025
      - ``FRAMING_ERRORS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge C + 5
    * - 0x0026
      - ``SEQUENCE_ERRORS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 7
    * - 0x0027
      - ``REPLY_OVERFLOWS``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge E + 8 of the header whose reply is dropped
    * - 0x0028
      - ``REPLIES_SENT``
      - read, clear
      - 0
-     - counter
+     - counter, counts at edge B - 4
    * - 0x0029
      - ``PACKETS_SENT``
      - read, clear
      - 0
-     - counter of scripted packets
+     - counter of scripted packets, counts at edge B - 4
    * - 0x0040
      - ``RULE_VALUE_LOW``
      - read, write
@@ -728,7 +761,7 @@ Note that a write of ``TX_SEQUENCE`` or ``RULE_COMMIT`` acts one edge later than
 Memory access
 ^^^^^^^^^^^^^
 
-A 64-bit script or template entry is written whole. A write to an even address stores its data in a staging register. A write to the odd address of an entry writes the staged data as bits [31:0] and its own data as bits [63:32], in one memory cycle. The sequencer and the transmit builder therefore see an entry either whole before or whole after the write. Reads of either half read the memory.
+A 64-bit script or template entry is written whole. A write to an even address stores its data in a staging register shared by the script and template memories, which the core reset clears. A write to the odd address of an entry writes the staged data as bits [31:0] and its own data as bits [63:32], in one memory cycle. The sequencer and the transmit builder therefore see an entry either whole before or whole after the write. Reads of either half read the memory.
 
 A read of word 0 of a capture entry copies all 128 bits of the entry into a holding register and returns bits [31:0]. Reads of words 1 to 3 return the holding register's words, whatever entry their address names. An entry read in this order is never torn by a capture write.
 
