@@ -30,7 +30,7 @@ Findings
    * - R3
      - A script write waits for a stopped sequencer while the sequencer sits in a WAIT with no end. The one open handshake then blocks the stop command, which is answered BUSY from then on. Template writes during back-to-back sends, and IHP readback under steady traffic, block in the same way.
      - serious
-     - Ring writes and readbacks take port cycles that the functional users leave free, which come at least once a packet, so each ring access completes in bounded time. Script writes no longer need a stopped sequencer.
+     - Ring writes and readbacks take port cycles that the functional users leave free. The sequencer and the transmit builder leave one at least once a packet, so each script and template access completes in bounded time, and a capture readback waits for a cycle without a capture write. Script writes no longer need a stopped sequencer.
      - testbench run sequencer (script write during a WAIT with no end, then a stop) and run ring (template writes and readback during back-to-back sends at 32 in 32, longest service time reported)
      - passes: run sequencer (script write during an endless WAIT, then stop) and run ring (writes and readback during back-to-back 1,024-byte sends, longest service 55 ring cycles)
    * - R4

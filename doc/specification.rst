@@ -201,7 +201,7 @@ Each memory of 512 64-bit words is built from two 512x32 macros, one for each ha
 
 Both ports are clocked by ``clk``. Port A has a byte write mask. An access requested in cycle c is sampled by the macro at edge c+1, and its read data are registered at edge c+2 by flops with no logic in front of them, placed beside the macro pins. On sky130 each wrapper holds ``u_macro_lo`` (bits [31:0]) and ``u_macro_hi`` (bits [63:32]), with port B on the macro's read port. On IHP each wrapper holds one RM_IHPSG13_1P_512x64_c2_bm_bist with the same one-cycle latency, which serves port B in cycles without a port A access. Its BIST inputs are tied off and A_DLY is tied to 1.
 
-The owner issues a readback only in a cycle without a port A access of that memory, on both kits. The ring's timing and the functional traces are then the same on both kits, and a read never meets a write of the same memory in one cycle. Ring writes to the scripts and templates likewise take port A only in cycles that the owner leaves free. The template port is free whenever a packet word needs no read (header word 2, an LGOOD, the end word of a data packet, idle words and gaps), which happens at least once a packet. The sequencer leaves at least one free cycle after each fetch. Every ring access therefore completes in bounded time, and ring writes need no stopped sequencer.
+The owner issues a readback only in a cycle without a port A access of that memory, on both kits. The ring's timing and the functional traces are then the same on both kits, and a read never meets a write of the same memory in one cycle. Ring writes to the scripts and templates likewise take port A only in cycles that the owner leaves free. The template port is free whenever a packet word needs no read (header word 2, an LGOOD, the end word of a data packet, idle words and gaps), which happens at least once a packet. The sequencer leaves at least one free cycle after each fetch. Script and template accesses therefore complete in bounded time, and ring writes need no stopped sequencer. A capture readback waits for a cycle without a capture write, so link commands in every valid word, faster than a 5 Gb/s line delivers them, hold it until they pause. At the rate of a 5 Gb/s line it completes. The capture write keeps its priority, so no entry is lost.
 
 A 64-bit script or template entry is written whole. A ring write to the even address of an entry goes to a staging register in ``pxe_regs``, and the write to the odd address stores both halves in one memory cycle. The sequencer and the transmit builder see an entry either before or after the write.
 
@@ -300,7 +300,7 @@ Clocks
    * - ``ring_clk``
      - 40 ns
      - pin at the north edge, in the middle of the north row's centre gap
-     - about 250 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
+     - 131 registers of ``pxe_ring`` and the ring side of the synchronizers, in the ring region under the gap
 
 The ``clk`` tree is the project's own, written by the clock tree script (flow/clock_trunk.tcl) from the data flow and the placed sinks (review findings Q1 and U3). The root buffer (sky130_fd_sc_hd__clkbuf_16) stands beside the pin in the south readback channel and drives the trunk up the south centre gap to the hub in the middle of the band. Every register clock then passes four buffers, which are the whole tree:
 
@@ -522,12 +522,12 @@ Full scan has eight chains, and no chain mixes the clocks:
      - Registers
    * - 0 to 6
      - ``clk``
-     - core registers, about 930 a chain
+     - core registers, 798 a chain
    * - 7
      - ``ring_clk``
-     - ring registers, about 250
+     - ring registers, 131
 
-Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. No chain ends on a synchronizer's first stage. The clock gates' test enable is ``scan_en``, so every gated branch shifts. The reset synchronizers are bypassed in ``test_mode``. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched. In ``shift`` both clocks run at 40 ns, so loading a core chain of about 930 flops takes about 37 us.
+Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. No chain ends on a synchronizer's first stage. The clock gates' test enable is ``scan_en``, so every gated branch shifts. The reset synchronizers are bypassed in ``test_mode``. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched. In ``shift`` both clocks run at 40 ns, so loading a core chain of 798 flops takes 31.9 us.
 
 Floorplan
 ---------
