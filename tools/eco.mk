@@ -195,7 +195,7 @@ eco-check-decap-fault: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
 # power of the change's sign-off run in its stream window, and the decap budget from it
 eco_power_env := power_run=build/signoff/pxe100-eco POWER_WINDOW_DIR=$(ECO_DIR)/power_window \
   POWER_WINDOW_NETLIST=$(ECO_FLOW)/final.v POWER_WINDOW_RUN_LOG=build/signoff/pxe100-eco/activity/run.log \
-  NETSIM_BENCH="$(eco_bench)" PNR_RESULTS=$(ECO_FLOW) ROUTED_DEF=$(ECO_FLOW)/final.def
+  NETSIM_BENCH="$(eco_bench)" POWER_NETLIST=$(ECO_FLOW)/final.v ROUTED_DEF=$(ECO_FLOW)/final.def
 
 .PHONY: eco-power-classes eco-check-decap-window eco-check-decap-window-fault
 eco-power-classes: $(ECO_DIR)/tb/patched $(ECO_FLOW)/final.v
@@ -231,3 +231,13 @@ eco-signoff-scripts: eco-bench-fault eco-synth-equivalence eco-synth-ihp-equival
   eco-check-spares-fault eco-check-decap eco-check-decap-fault eco-netsim
 	$(MAKE) --no-print-directory eco-power-classes eco-check-decap-window-fault
 	$(MAKE) --no-print-directory eco-check-decap-window
+
+# the hand-off of the changed layout, with its views and the IHP reference of the patched RTL
+eco_handoff_env := HANDOFF_DIR=build/handoff-eco HANDOFF_WORK=build/handoff-eco-work \
+  HANDOFF_IHP_NETLIST=$(ECO_DIR)/synth_ihp/pxe.v HANDOFF_IHP_TARGET=eco-synth-ihp HANDOFF_GDS=$(ECO_FLOW)/final.gds \
+  HANDOFF_GDS_TARGET=eco-gds HANDOFF_RTL="$(eco_rtl)" VIEWS_DB=$(ECO_FLOW)/final.odb VIEWS_DIR=$(ECO_DIR)/views \
+  NETSIM_BENCH="$(eco_bench)"
+
+.PHONY: eco-handoff eco-handoff-check eco-handoff-check-fault
+eco-handoff eco-handoff-check eco-handoff-check-fault: eco-sources eco-synth-ihp eco-gds
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(eco_handoff_env)
