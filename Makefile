@@ -128,8 +128,9 @@ power-classes-fault: power-window
 
 # registers that hold their value on the free-running clock, with their share of the leaf drivers
 .PHONY: power-candidates
-power-candidates: $(PNR_RESULTS)/final.v
-	python3 scripts/power_candidates.py $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl $(PNR_RESULTS)/final.v
+POWER_NETLIST ?= $(PNR_RESULTS)/final.v
+power-candidates: $(POWER_NETLIST)
+	python3 scripts/power_candidates.py $(power_run)/power/instances.tsv $(power_run)/activity/activity.tcl $(POWER_NETLIST)
 
 # the decap budget of the specification's decoupling section from the sign-off power in the window
 .PHONY: check-decap-window check-decap-window-fault
@@ -162,3 +163,19 @@ VIEWS_RELEASE ?= views/release-2.2
 views-commit: views
 	mkdir -p $(VIEWS_RELEASE)
 	cp build/views/pxe.lef build/views/pxe_*.lib build/views/pxe_func.sdc build/views/pxe_shift.sdc $(VIEWS_RELEASE)/
+
+# the same for the change on the frozen layout
+.PHONY: eco-views-commit
+eco-views-commit: eco-views
+	mkdir -p views/eco
+	cp build/eco/views/pxe.lef build/eco/views/pxe_*.lib build/eco/views/pxe_func.sdc build/eco/views/pxe_shift.sdc views/eco/
+
+# the two tie nets of the change alone, over the cells of the changed layout
+build/eco/flow/layout_change.png: build/eco/flow/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco/flow/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_NETS='eco_*' $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > build/eco/flow/logs/picture.log 2>&1 \
+	  || { tail -n 20 build/eco/flow/logs/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: eco-picture
+eco-picture: build/eco/flow/layout_change.png

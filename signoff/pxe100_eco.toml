@@ -35,17 +35,17 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# the change keeps the ports' timing, so the views of the changed layout equal release 2.2's
+# the small views of the changed layout, committed by make eco-views-commit
 [[rebuilt]]
-committed = "views/release-2.2/pxe.lef"
+committed = "views/eco/pxe.lef"
 built = "build/eco/views/pxe.lef"
 
 [[rebuilt]]
-committed = "views/release-2.2/pxe_*.lib"
+committed = "views/eco/pxe_*.lib"
 built = "build/eco/views/pxe_*.lib"
 
 [[rebuilt]]
-committed = "views/release-2.2/pxe_*.sdc"
+committed = "views/eco/pxe_*.sdc"
 built = "build/eco/views/pxe_*.sdc"
 
 [[timing.macro_pin]]
