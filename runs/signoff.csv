@@ -49,3 +49,21 @@ pxe100,setup_slack_ns,0.772704
 pxe100,synth_cells,21443
 pxe100,timed_endpoints,32055
 pxe100,wire_length_um,2.79356e+06
+pxe100-eco,bench_payload_cycles,128
+pxe100-eco,bench_reply_cycles,12
+pxe100-eco,bench_ring_service_cycles,55
+pxe100-eco,bench_stream_end_ns,520235
+pxe100-eco,bench_stream_start_ns,404125
+pxe100-eco,cell_area_um2,373602
+pxe100-eco,core_area_um2,5.4661e+06
+pxe100-eco,die_area_um2,5.57308e+06
+pxe100-eco,excepted_endpoints,8366
+pxe100-eco,exceptions,10
+pxe100-eco,hold_slack_ns,0.120777
+pxe100-eco,max_delays_ns,10
+pxe100-eco,period_ns,10
+pxe100-eco,power_mw,81.2502
+pxe100-eco,setup_slack_ns,0.772699
+pxe100-eco,synth_cells,21272
+pxe100-eco,timed_endpoints,31991
+pxe100-eco,wire_length_um,2.79402e+06
