@@ -788,3 +788,24 @@ Release 2.3 was read as landed, with its run record, the workload, the power tab
      - The workload prints ``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``, and the locked limits measure power over that window with the 80 mW goal kept. ``make power-classes`` lists the window's traffic and the power of each unit, and ``make check-decap-window`` derives the decap budget again from the window's switched capacitance. The misses stand in the pending list, with a breakdown by class and unit and the recovery candidates in the run record, for a power job on new base layers with the bench locked.
      - sign-off power, IR drop and goals in the window; ``make power-classes``, ``make power-candidates`` and ``make check-decap-window`` with their fault cases
      - open: 81.25 mW in the window against 80 mW, IR drop 4.28 mV, and a decap budget of 1,440.5 pF against the 1,015.0 pF placed (run record "Power on sustained traffic")
+
+Finding on the crossings under a core reset
+-------------------------------------------
+
+The crossing table and its sign-off reasons were read again against the rule that each reset may be asserted at any time, by working a READ and a FETCH through a core reset at each ring edge around the acknowledge's arrival, in simulation of the frozen RTL. One fault followed, and the change on the frozen layout answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Y1
+     - After a CLEAR, a READ of ``ID`` (0x50584501) is answered PENDING and performed in cycle A. Let Q be the first ring edge at which the node's acknowledge synchronizer shows the acknowledge. A FETCH with symbol 0 sampled at Q and symbol 1 at Q + 1, and ``rst_n`` falling between Q and Q + 1, is answered DONE with 0x00000000. The core reset clears ``response_data`` at once, while the synchronizer has no core reset and the node loads its read data from the cleared word at Q + 1. The request fields from the ring were read the same way: they keep no reset and are loaded only while the handshake is closed, so no other field fails.
+     - serious
+     - ``response_data`` keeps no reset, as the request fields, and the crossing reason says that it is held through a core reset. The change is made in metal on the frozen layout (Foreshore-PXE specification, section Response register change).
+     - bench run core_reset of the change: a core reset at each core cycle around the acknowledge's arrival, FETCHes behind the READ, every DONE carrying the word read; ``make eco-bench-fault`` runs it on the frozen RTL, which must fail; sign-off of the change in its own configuration
+     - passes at all seven core periods of ``make eco-bench-sweep``, fails on the frozen RTL at each of them; change signed off OPEN on the power goal alone (run record "Read word through a core reset")

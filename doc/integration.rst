@@ -236,6 +236,13 @@ A metal-only change uses a spare flop in these steps:
 
 A flop made from a spare is not a scan flop and stays out of the chains. In scan capture the three flops of release 1.2 hold values that no pattern loads, so ``tx_data[10]`` captures an unknown value in every pattern and ``response_data[2]`` whenever ``u_regs.selected[1]`` is 1. A test program for release 1.2 must mask those two bits in capture. In release 2.0 the three registers are scan flops, so this mask is not needed. In release 1.2 about 80 stuck-at faults on the pins of the 15 spares and on ``tx_data[10]``'s data path are then not tested by scan, about 0.03% of the block's faults, by count and not by ATPG, which the project does not run (design review, case E4).
 
+Response register change
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The delivered layout is release 2.2's with one metal-only change (Foreshore-PXE specification, section Response register change, and run record "Read word through a core reset"). The reset pins of the 32 response registers are tied high by the open high outputs of the tie cells of islands 27 and 34, so a FETCH that the node decides at the first two ring edges after a core reset begins returns the word that the core read. Every one of the 440 spares is still free, and the high outputs of the other 53 tie cells stay open. Only the masks of li1, mcon and met1 to met4 with their vias change in this block, and the outline, pins, Liberty arcs and constraints are those of release 2.2 (views/eco). ``make eco-handoff`` builds the hand-off of the changed layout, with the IHP reference of the patched RTL, in build/handoff-eco/.
+
+The 32 registers stay in their scan chains. Their reset pins no longer see ``rst_n``, so a stuck-at-1 fault on those pins can no longer be detected, and a test program must not expect the core reset to clear ``response_data``.
+
 What the timing models leave out
 --------------------------------
 

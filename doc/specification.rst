@@ -245,7 +245,7 @@ A READ starts an access and returns PENDING, and a later FETCH returns the data,
    * - ``response_data``
      - ``clk``
      - ``ring_clk``
-     - held while ``acknowledge`` is high
+     - held while ``acknowledge`` is high, and through a core reset
    * - ``core_reset_flag``
      - ``clk``
      - ``ring_clk``
@@ -260,6 +260,7 @@ Each synchronizer has two flops. The reset rules of the handshake are these:
 - ``core_reset_flag`` is set asynchronously by the core reset and cleared only when ``reset_seen`` returns through its synchronizer. The node therefore sees any core reset, however short.
 - While the node sees the flag, it lowers ``request``, answers WRITE, READ and FETCH with NOT_READY, starts nothing, sets its reset-seen status bit and raises ``reset_seen``. It lowers ``reset_seen`` when it sees the flag low again, and accepts accesses after that.
 - After its reset the core ignores ``request`` until it has seen it low, so an access is never performed twice.
+- ``response_data`` has no reset. The node's acknowledge synchronizer has no core reset, so it still shows the acknowledge for up to two ring edges after a core reset begins, and a FETCH decided then returns the word that the core read. The request fields have no reset either, and are loaded only while the handshake is closed.
 - A ring reset drops the frame in flight but never clears ``request`` or its fields. A raised request completes in the core, and a FETCH with no access open returns IDLE.
 - At power-up both resets are asserted, and the node clears ``request`` as soon as it sees the flag.
 
@@ -1104,6 +1105,11 @@ Metal-only change of release 1.2
 
 Release 1.2 added the CRC-16 error of ``CONTROL`` bit 2 to the layout of release 1.1 in metal alone, as the first use of the spare cells. The RTL of release 1.1 stayed frozen and the change was a patch applied to a copy. Its three registers and their gates were wired from 15 spares of islands 25, 32, 33 and 34, the flops on existing clock leaves and out of the scan chains, and no cell was added, removed, moved or resized (run record "Metal-only change"). Release 2.0 builds the function from the RTL (section CRC-16 error), so its registers are scan flops on the chains and its gates are ordinary cells of synthesis.
 
+Response register change
+------------------------
+
+``response_data`` keeps no reset (section Ring). The RTL of the frozen layout cleared it with the core reset, so a FETCH decided at the ring edge after the node first saw an acknowledge, with the core reset falling between those two edges, returned DONE with 0. The change is made on the routed layout that the frozen sources rebuild, in metal alone, and the RTL and bench changes are patches applied to copies (eco/rtl.patch, eco/tb.patch). The reset pins of the 32 response registers (sky130_fd_sc_hd__sdfrtp) move from the core reset to the high output of the tie cell of the nearest spare island, which the frozen layout leaves open: 27 registers to island 27 and 5 to island 34, each within 233 um. A register whose reset pin is held high behaves as one without a reset, and it stays a scan flop in its chain. The nine reset nets that the registers leave and the two new tie nets are routed again, and no cell is added, removed, moved or resized. The change has its own sign-off configuration (signoff/pxe100_eco.toml) with the same limits, a frozen table that holds the base layers, placement, pins, outline, ports, clock tree, met5 and via4, and goals of no cell changed.
+
 Sizes and margins
 -----------------
 
@@ -1292,7 +1298,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - crc_error
      - ``CONTROL`` bit 2 armed, disarmed and armed again before, in and after the cycle of a header's word 2, with reads around its clear, for ACK replies, scripted header packets and data packet headers, and a core reset with the error armed
    * - core_reset
-     - core reset in mid-traffic, and every 0.9 core cycles through the handshake of a write that starts the sequencer with both outcomes seen, a core reset shorter than one ``ring_clk`` period, an access in the first cycle after release
+     - core reset in mid-traffic, and every 0.9 core cycles through the handshake of a write that starts the sequencer with both outcomes seen, in the bench of the response register change a core reset at each core cycle around the arrival of a READ's acknowledge at the node with FETCHes behind it, in which every DONE must carry the word read, a core reset shorter than one ``ring_clk`` period, an access in the first cycle after release
    * - ring_reset
      - ring reset in mid-traffic and at each handshake phase with a write and with a read open, an access in the first ring cycle after release
    * - framing

@@ -294,3 +294,21 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 373,602
+   * - :doc:`025-read-word-through-core-reset`
+     - patched RTL, not committed
+     - finishing stage, stopped: a repair buffer 269.0 um from the nearest spare island, over 250 um, with 54 islands kept
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`025-read-word-through-core-reset`
+     - 84df508
+     - ``make -k eco-signoff``, the response registers' reset pins tied high in metal on the frozen layout, SIGNOFF OPEN for pxe100-eco with 30 checks passed and the power goal open at 81.25 mW; frozen 9 of 9, 0 cells changed, 11 nets rerouted; traces equal
+     - +0.773
+     - 0
+     - 0.121
+     - 0
+     - 0 (deck)
+     - 373,602
