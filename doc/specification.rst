@@ -508,7 +508,7 @@ A reset of the core alone clears the engine. ``tx_valid`` is low, receive words 
 
 A reset of the ring alone drops the frame in flight, holds ``ring_out_frame`` low and takes nothing. The engine runs on, and a request already raised completes in the core.
 
-The synchronized core reset reaches about 6,500 registers through a buffer tree, and its release is timed within one period as a recovery check. In ``test_mode`` the reset synchronizers pass the reset ports straight through, so the tester controls the resets during scan.
+The synchronized core reset reaches 3,923 registers through a buffer tree, counted as the reset pins on its nets in the routed netlist of the response register change, and its release is timed within one period as a recovery check. In ``test_mode`` the reset synchronizers pass the reset ports straight through, so the tester controls the resets during scan.
 
 Scan
 ----
