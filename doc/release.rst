@@ -5,7 +5,7 @@ Each release hands off the sky130_fd_sc_hd hard block of Foreshore-PXE with its 
 
 The locked limits after release 2.3 measure the power over the workload's stream window alone, where releases 2.0 to 2.3 measured it over the whole workload run. On release 2.2's layout the window takes 81.25 mW against the 80 mW goal, so no release has followed 2.3, and its power on sustained traffic is open (run record "Power on sustained traffic").
 
-After release 2.3 the head also changes release 2.2's layout in metal alone, so that a FETCH decided in the ring cycle after a core reset begins returns the word that the core read (design review Y1, run record "Read word through a core reset"). The reset pins of the 32 response registers are tied high from the open tie outputs of spare islands 27 and 34, and 11 nets are rerouted, with no cell added, removed, moved or resized. The RTL and bench changes are patches in eco/, and signoff/pxe100_eco.toml signs the change off with the same limits, a frozen table and goals of no cell changed. ``make -k eco-signoff SIGNOFF_FLAGS=--record`` on the sources of 84df508 ended SIGNOFF OPEN with 30 checks passed and the power goal open at 81.25 mW, as on the frozen layout, so the change is no release either. Its views are committed under views/eco, and ``make eco-handoff eco-handoff-check eco-handoff-check-fault`` builds and checks its hand-off.
+After release 2.3 the head also changes release 2.2's layout in metal alone, so that a FETCH decided in the ring cycle after a core reset begins returns the word that the core read (design review Y1, run record "Read word through a core reset"). The reset pins of the 32 response registers are tied high from the open tie outputs of spare islands 27 and 34, and 11 nets are rerouted, with no cell added, removed, moved or resized. The RTL and bench changes are patches in eco/, and signoff/pxe100_eco.toml signs the change off with the same limits, a frozen table and goals of no cell changed. ``make -k eco-signoff SIGNOFF_FLAGS=--record`` on the sources of 84df508 ended SIGNOFF OPEN with 30 checks passed and the power goal open at 81.25 mW, as on the frozen layout, so the change is no release either. A clean ``make -k signoff`` from a fresh clone of 5d451a5 ended SIGNOFF OPEN for both configurations. Its views are committed under views/eco, and ``make eco-handoff eco-handoff-check eco-handoff-check-fault`` builds and checks its hand-off.
 
 .. list-table::
    :header-rows: 1

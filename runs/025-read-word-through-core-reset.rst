@@ -95,6 +95,8 @@ Sign-off
 
 The own scripts on the change passed with every fault case caught: the patched bench on the frozen RTL fails (``make eco-bench-fault``), the synthesized netlists of both kits and the changed netlist are EQUIVALENT to the patched RTL, the four-state reset check and the scan shift pass on the changed netlist, the clock reports ran, and the feed point, spare and decap checks and the power tables pass. ``make check-decap-window`` fails on both layouts, as listed in signoff/pending. The equivalence fault case leaves the reset pin of ``response_data[7]`` on its old net. The proof then ends INCONCLUSIVE, not NOT-EQUIVALENT, because no reset state is named to it, and its diagnosis names that register.
 
+A clean ``make -k signoff`` on a fresh clone of 5d451a5, with build/ and HOME empty, took 57 min 26 s and ended SIGNOFF OPEN for pxe100 with 30 checks passed and for pxe100-eco with 31, the record check among them, both open on the power goal alone. Both routed DEFs came out byte for byte as in the runs above, every own script and fault case passed, and make stopped only on ``make check-decap-window`` for each layout. CI (``.ci/run`` on a fresh clone of 5d451a5 with an empty HOME, beside that run) passed 24 of 24 steps in 12 min 34 s.
+
 Open
 ----
 
