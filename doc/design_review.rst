@@ -185,9 +185,9 @@ The changed plan was reviewed again by reading only, by a reviewer with no part 
    * - V2
      - The hold on scripted SENDs could start up to two cycles after the framing, so a SEND ready in that window could go ahead of the reply in the RTL and not in the reference model.
      - minor
-     - The interface fixes the hold's first cycle at F + 2 and states that a SEND scheduled before it goes ahead of the reply.
+     - The interface fixes the hold's first cycle at F + 3 and states that a SEND scheduled before it goes ahead of the reply.
      - testbench run replies (the SEND alone, then a header meeting a SEND's first read at 21 offsets), and a check of every scripted packet of every run against the hold of each framed header
-     - passes: run replies (a SEND ready in cycle F + 1 starts five cycles later, and one ready in F + 2 waits for the reply), and no run schedules a scripted packet from F + 2 of a framed header until its selection
+     - passes: run replies (a SEND ready in cycle F + 2 starts five cycles later, and one ready in F + 3 waits for the reply), and no run schedules a scripted packet from F + 3 of a framed header until its selection. Cycles here are the interface's. The bench's messages count them as the specification does, one lower
    * - V3
      - Chain 7 runs on ``ring_clk``, whose registers lie near the north edge, but the plan puts ``scan_in[7]`` and ``scan_out[7]`` on the south edge with the other scan ports, so chain 7's end flops are about 1.6 mm from their pins.
      - minor
@@ -404,8 +404,8 @@ Release 1.0 was read as landed, with one rebuild of ``make signoff`` from a clea
    * - P4
      - The SEND hold window check covers whole headers only, so a header cut short by a new framing is not checked.
      - minor
-     - The window assertion covers a cut header up to cycle C + 1, and a directed phase of run replies checks the cycles around the cut. The interface states the rule.
-     - testbench runs replies and replies with seed 3, with planted holds released one cycle early and held one cycle late for cut headers, and the two planted F + 2 faults of ``make netsim-hold-fault``
+     - The window assertion covers a cut header up to cycle C + 2, and a directed phase of run replies checks the cycles around the cut. The interface states the rule.
+     - testbench runs replies and replies with seed 3, with planted holds released one cycle early and held one cycle late for cut headers, and the two planted faults of ``make netsim-hold-fault``, which start the hold one cycle late and one cycle early. Cycles here are the interface's. The bench's messages and the planting script count them as the specification does, one lower
      - passes: each planted fault fails both replies runs
    * - P5
      - The hand-off views are built, not committed, so the chip can take them only by rebuilding the block.

@@ -345,7 +345,7 @@ Pacing
 Order on the transmit bus
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A packet, once its first word is scheduled, takes every valid cycle until its last word. A new packet is scheduled in a valid cycle when no packet is in progress, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A selection that arrives as the head leaves a full queue takes the freed entry. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 2, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected. A header with a CRC error holds SEND as long as a good header that hits no rule. A header cut short by a K symbol sampled at edge C (a new framing inside it) is never selected. Its hold ends in cycle C + 1, so a SEND ready in cycle C + 2 is scheduled, unless a header framed since holds it.
+A packet scheduled in cycle X puts its first word on the transmit bus in cycle X + 5. Scheduling and selection cycles are counted this way in this section, in the section Sequencer and under Where requests meet. A packet, once scheduled, takes every valid cycle until its last word. A new packet is scheduled in a cycle X in which no packet is in progress and whose cycle X + 5 has ``tx_valid`` high, in this order: a queued reply, then a reply whose selection arrives in that cycle, then the sequencer's SEND. The selection of a header whose last symbol is sampled at edge E arrives in cycle E + 7, so with nothing ahead of it the reply is scheduled in that cycle and starts on the bus in cycle E + 12 (section Reply latency). Selections that can't be scheduled at once wait in a reply queue of four entries, which empties in arrival order. A selection that finds the queue full is dropped and counts in ``REPLY_OVERFLOWS``. A selection that arrives as the head leaves a full queue takes the freed entry. A SEND is not scheduled while a received header lies between its framing and its selection, so a scripted packet never starts inside a reply's window. The hold starts in cycle F + 3, where F is the edge that samples the EPF of the header's framing, and lasts until the cycle of its selection. Each framed header holds on its own account, so two headers framed together hold until the second is selected. A header with a CRC error holds SEND as long as a good header that hits no rule. A header cut short by a K symbol sampled at edge C (a new framing inside it) is never selected. Its hold ends in cycle C + 2, so a SEND ready in cycle C + 3 is scheduled, unless a header framed since holds it.
 
 Sequencer
 ---------
@@ -386,7 +386,7 @@ The sequencer runs descriptors from the script memory, starting at ``SEQ_START``
 
 Bit 59 of any descriptor (MARK) raises the sequencer mark event for that descriptor. A WAIT records why it ended in ``SEQ_STATUS``. A WAIT with no mask bit and no timeout waits until the sequencer is stopped. LOOP keeps one count, so loops don't nest. A LOOP reached with no count running loads its count. While the count is not zero, the LOOP decrements it and jumps, and when it is zero the LOOP goes on to the next descriptor, ready to load again. A start ends a running loop and clears its count.
 
-A start performed in cycle A (section Register access) fetches the first descriptor from cycle A + 2. Each descriptor takes three cycles to fetch and decode. A SEND can then be scheduled from the next cycle, a DELAY of n and a WAIT's timeout of n take n cycles, and LOOP, STOP and a DELAY of 0 go straight on. A descriptor's first cycle follows the last cycle of the descriptor before it, so a SEND first in the script puts its first word on the transmit bus in cycle A + 10 at the earliest. Descriptor 0 follows descriptor 511.
+A start performed in cycle A (section Register access) fetches the first descriptor from cycle A + 2. Each descriptor takes three cycles to fetch and decode. A SEND can then be scheduled from the next cycle (section Order on the transmit bus), a DELAY of n and a WAIT's timeout of n take n cycles, and LOOP, STOP and a DELAY of 0 go straight on. A descriptor's first cycle follows the last cycle of the descriptor before it, so a SEND first in the script is scheduled in cycle A + 5 at the earliest and puts its first word on the transmit bus in cycle A + 10. Descriptor 0 follows descriptor 511.
 
 Capture
 -------
@@ -542,7 +542,7 @@ The node and the core exchange an access by a four-phase request and acknowledge
    * - BUSY of the closing handshake
      - to a WRITE or READ decided from edge D, the first at which a FETCH answers DONE or IDLE, up to the second ring edge after the third core edge after edge D - 1
    * - NOT_READY after a core reset
-     - to frames decided before the fourth ring edge after the third core edge after the later of the release and the third ring edge after the reset began
+     - to frames decided before the fourth ring edge after the third core edge after the later of the release and the third ring edge after the reset began. A core reset that begins while the node still answers NOT_READY for an earlier one can end it sooner, but, when ``rst_n`` is low for a ``ring_clk`` cycle or more, not before the fourth ring edge after the third core edge after its release. A shorter one can pass unseen by the node, and NOT_READY then ends where it would for the earlier reset alone
 
 At 25 MHz on the ring and 80 to 100 MHz in the core, a FETCH decided at ring edge r + 9 or later answers a register access with DONE or IDLE (r + 8 at 100 MHz), and a template access waits at most 40 ring cycles for its port (32 at 100 MHz). The closing handshake answers BUSY up to edge D + 1, and NOT_READY ends at most 5 ring cycles after the later of the release and the third ring edge after the reset began.
 
@@ -780,7 +780,7 @@ Where requests meet
    * - A readback of a capture entry, and a capture write
      - the capture write goes first, and the readback takes the next cycle without one
    * - A reply and a scripted packet
-     - a reply scheduled in the same valid cycle goes first, a packet already started is finished first, and a SEND waits while a received header is between framing and selection. A SEND scheduled before cycle F + 2 of a header's framing goes ahead of that header's reply
+     - a reply that can be scheduled in the same cycle goes first, a packet already started is finished first, and a SEND waits while a received header is between framing and selection. A SEND scheduled before cycle F + 3 of a header's framing goes ahead of that header's reply
    * - Two ring accesses
      - the second is answered BUSY while the first is open
    * - A rule commit and a header being matched

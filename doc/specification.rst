@@ -64,7 +64,7 @@ Data path
 
 Both symbol buses carry eight symbols a cycle, and neither pipeline stalls. A valid bit travels with each word, and state such as the scrambler and descrambler registers advances only on valid words. ``clk`` is derived from the PHY's reference clock, so that pacing can match the transmit rate to the line.
 
-In the receive pipeline, E is the edge that samples the last symbol of a header into the receive input register. The header event leaves the receive unit in cycle E+4, the match vector is registered at E+5 and the selection at E+6. In the transmit pipeline, a word issued in cycle c reads the template memory in cycle c. The read data are registered at c+2, the word is formed at c+3, scrambled at c+4 and launched from the output register at c+5.
+This section and the sections under it name a cycle by the edge that opens it, so their cycle n is cycle n + 1 of the Foreshore-PXE interface, whose edge t ends cycle t. The issue cycle c is the interface's scheduling cycle c + 1, and a header's hold from cycle F + 2 and the cut header's last held cycle C + 1 are its F + 3 and C + 2. In the receive pipeline, E is the edge that samples the last symbol of a header into the receive input register. The header event leaves the receive unit in cycle E+4, the match vector is registered at E+5 and the selection at E+6. In the transmit pipeline, a word issued in cycle c reads the template memory in cycle c. The read data are registered at c+2, the word is formed at c+3, scrambled at c+4 and launched from the output register at c+5.
 
 Reply path
 ^^^^^^^^^^
@@ -257,7 +257,7 @@ A READ starts an access and returns PENDING, and a later FETCH returns the data,
 
 Each synchronizer has two flops. The reset rules of the handshake are these:
 
-- ``core_reset_flag`` is set asynchronously by the core reset and cleared only when ``reset_seen`` returns through its synchronizer. The node therefore sees any core reset, however short.
+- ``core_reset_flag`` is set asynchronously by the core reset and cleared only when ``reset_seen`` returns through its synchronizer. The node therefore sees any core reset, however short, that begins after it has lowered ``reset_seen`` for the one before. A ``reset_seen`` still high from an earlier reset can clear the flag at the first active edge, so a later reset whose flag stays up for less than a ``ring_clk`` cycle can pass unseen. The node is then still answering NOT_READY for the earlier reset, and it accepts accesses only after the core has left both.
 - While the node sees the flag, it lowers ``request``, answers WRITE, READ and FETCH with NOT_READY, starts nothing, sets its reset-seen status bit and raises ``reset_seen``. It lowers ``reset_seen`` when it sees the flag low again, and accepts accesses after that.
 - After its reset the core ignores ``request`` until it has seen it low, so an access is never performed twice.
 - ``response_data`` has no reset. The node's acknowledge synchronizer has no core reset, so it still shows the acknowledge for up to two ring edges after a core reset begins, and a FETCH decided then returns the word that the core read. The request fields have no reset either, and are loaded only while the handshake is closed.
@@ -1286,7 +1286,7 @@ The self-checking testbench is written from this specification and the Foreshore
    * - workload
      - the whole rule table loaded and every counter cleared, then 80 data packets in both directions at full rate with replies, scripted packets, capture and ring traffic together, giving the throughput, the activity for power in the window from the first scripted packet to the end of the stream's last packet and ring access, which it prints, and the traces for the comparison. Each round of ring traffic reads a template word and a script word back, and the CRC-16 error is armed after every k-th round, with k set from the ring time of the first round so that 12 armings fit the stream at the core period. The run fails with fewer than 4 headers corrupted or with bit 2 of ``CONTROL`` read back at one value only
    * - replies
-     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle F + 2 checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle C + 1 checked exactly, headers at several points of a scripted packet, rule commits around a matching header with each outcome seen, ``PACING`` writes outside 16 to 32, and a ``TX_SEQUENCE`` write acting one edge after a ``CONTROL`` write performed in the same cycle
+     - reply latency at N = 25 and N = 16 with a gap on the reply's first word, four headers back to back during a scripted 1,024-byte packet, a SEND that becomes ready at each cycle around a header's framing, with the hold's first cycle, the interface's F + 3, checked exactly, a SEND around a header cut short by the next framing, with the cut header's last held cycle, the interface's C + 2, checked exactly, headers at several points of a scripted packet, rule commits around a matching header with each outcome seen, ``PACING`` writes outside 16 to 32, and a ``TX_SEQUENCE`` write acting one edge after a ``CONTROL`` write performed in the same cycle
    * - rxerrors
      - CRC-5, CRC-16 and CRC-32 errors, truncated packets, sequence errors, SKP between and inside packets
    * - sequencer
