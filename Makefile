@@ -84,7 +84,7 @@ signoff-scripts: synth-equivalence synth-ihp-equivalence gds clock-report clock-
 cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 macro_hold_args = --macro $(sram) --netlist build/synth/pxe.v --top pxe --constraints constraints --limits signoff/pxe100.limits.toml \
   --corner fast=$(cell_libs)ff_n40C_1v95.lib --corner typical=$(cell_libs)tt_025C_1v80.lib \
-  --corner slow=$(cell_libs)ss_100C_1v60.lib --mode func --mode shift
+  --corner slow=$(cell_libs)ss_100C_1v60.lib --mode func --mode shift --after macro_clock_pins.sdc
 
 .PHONY: check-macro-hold check-macro-hold-fault
 check-macro-hold: build/synth/pxe.v $(sram_lib)

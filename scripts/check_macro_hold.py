@@ -16,7 +16,9 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 set ::env(SIGNOFF_ROLE) $::env(CHECK_ROLE)
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 if {![info exists ::sram_early]} {
   puts "early factor: none"
   exit 1
@@ -31,6 +33,7 @@ foreach pin [get_pins -of_objects $macros -filter "direction == input && name =~
   }
 }
 puts "clock pins: [llength $clock_pins] [join $clock_pins { }]"
+write_sdc -no_timestamp $::env(CHECK_WRITTEN)
 
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name !~ clk*"]
 set register_inputs {}
@@ -83,10 +86,29 @@ def paths(section):
     return found
 
 
+def pin_figures(text):
+    """Setup and hold figures that the constraints as written back set on each pin."""
+    figures = {}
+    for line in text.splitlines():
+        if not line.startswith("set_clock_uncertainty") or "get_pins" not in line:
+            continue
+        match = re.fullmatch(r"set_clock_uncertainty((?: -setup| -hold)*) (\S+) \[get_pins \{?([^}\]]+)\}?\]", line)
+        if not match:
+            raise SystemExit(f"unparsed uncertainty line: {line}")
+        sides = match.group(1).split() or ["-setup", "-hold"]
+        for pin in match.group(3).split():
+            for side in sides:
+                figures.setdefault(pin, {})[side.lstrip("-")] = float(match.group(2))
+    return figures
+
+
 def session(args, mode, role, cell_lib):
+    files = [os.path.join(args.constraints, f"{mode}.sdc")]
+    files += [os.path.join(args.constraints, name) for name in args.after]
+    written = os.path.join(args.out, f"{mode}_{role}.sdc")
     environment = dict(os.environ, CHECK_LIBS=f"{cell_lib} {args.view}", CHECK_NETLIST=args.netlist,
                        CHECK_TOP=args.top, CHECK_ROLE=role, CHECK_MACRO=args.macro,
-                       CHECK_SDC=os.path.join(args.constraints, f"{mode}.sdc"))
+                       CHECK_SDC=" ".join(files), CHECK_WRITTEN=written)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(SESSION)
     try:
@@ -99,7 +121,8 @@ def session(args, mode, role, cell_lib):
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0 or "=== end" not in result.stdout:
         raise SystemExit(f"FAIL {mode} {role}: the timing session stopped, see {log}")
-    return result.stdout
+    with open(written) as handle:
+        return result.stdout, handle.read()
 
 
 def main():
@@ -109,6 +132,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the mode SDCs")
+    parser.add_argument("--after", action="append", default=[], help="a file of that folder read after each mode's")
     parser.add_argument("--corner", action="append", required=True, help="ROLE=CELL_LIBERTY")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--limits", required=True, help="the specification's limits, for the clock's uncertainty")
@@ -139,7 +163,7 @@ def main():
         limit_hold, limit_setup = entry["uncertainty_ns"]
         for corner in args.corner:
             role, cell_lib = corner.split("=", 1)
-            text = session(args, mode, role, cell_lib)
+            text, written = session(args, mode, role, cell_lib)
             early = float(re.search(r"^early factor: (\S+)", text, re.M).group(1))
             pins = re.search(r"^clock pins: (\d+) ?(.*)$", text, re.M)
             clock_pins = pins.group(2).split()
@@ -167,6 +191,15 @@ def main():
             if not clock_pins:
                 print(f"FAIL {label}: no connected macro clock pin")
                 failures += 1
+            figures = pin_figures(written)
+            for pin in clock_pins:
+                sides = figures.get(pin, {})
+                if sorted(sides) != ["hold", "setup"]:
+                    given = " and ".join(f"-{side}" for side in sorted(sides)) or "nothing"
+                    print(f"FAIL {label}: set_clock_uncertainty gives {given} alone at {pin}, not both -setup and -hold")
+                    failures += 1
+            print(f"  pin figures: {sum(len(figures.get(pin, {})) == 2 for pin in clock_pins)} of "
+                  f"{len(clock_pins)} clock pins carry both a setup and a hold figure")
             for side, needed, measured in (("hold", required, macro_hold), ("setup", clock_setup, macro_setup)):
                 seen = {}
                 for pin, value in measured:
@@ -185,7 +218,8 @@ def main():
     if failures:
         print(f"FAIL {failures} findings")
         return 1
-    print("PASS every macro clock pin holds the view's hold margin and the clock's setup uncertainty")
+    print("PASS every macro clock pin carries a setup and a hold figure, and holds the view's hold margin "
+          "and the clock's setup uncertainty")
     return 0
 
 

@@ -6,13 +6,14 @@ synth = "build/synth/pxe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# each mode's constraints, then the setup figure of the macro clock pins beside their hold margin
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/macro_clock_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/macro_clock_pins.sdc"]
 
 # run-time copies made by scripts/sram_views.mk
 [[macro]]

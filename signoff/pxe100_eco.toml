@@ -8,13 +8,14 @@ synth = "build/eco/synth/pxe.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
+# each mode's constraints, then the setup figure of the macro clock pins beside their hold margin
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/macro_clock_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/macro_clock_pins.sdc"]
 
 # run-time copies made by scripts/sram_views.mk
 [[macro]]
