@@ -809,3 +809,24 @@ The crossing table and its sign-off reasons were read again against the rule tha
      - ``response_data`` keeps no reset, as the request fields, and the crossing reason says that it is held through a core reset. The change is made in metal on the frozen layout (Foreshore-PXE specification, section Response register change).
      - bench run core_reset of the change: a core reset at each core cycle around the acknowledge's arrival, FETCHes behind the READ, every DONE carrying the word read; ``make eco-bench-fault`` runs it on the frozen RTL, which must fail; sign-off of the change in its own configuration
      - passes at all seven core periods of ``make eco-bench-sweep``, fails on the frozen RTL at each of them; change signed off OPEN on the power goal alone (run record "Read word through a core reset")
+
+Finding on the uncertainty at the macro clock pins
+--------------------------------------------------
+
+The constraints as read in each sign-off mode were checked against the kit's rule that a ``set_clock_uncertainty`` on a pin gives both ``-setup`` and ``-hold``. The sign-off command does not report this rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Z1
+     - In ``func`` and in ``shift`` the sixteen connected clock pins of the eight macros (``u_capture_hi_ram.u_macro_hi/clk0`` and 15 more) carry ``set_clock_uncertainty -hold`` alone, the SRAM hold margin of U1. A pin's figure replaces the clock's there, so a path into a macro from a clock pair without a figure of its own would take no setup uncertainty. Every path into the macros is from ``clk`` to ``clk`` and takes 0.38 ns from that pair's figure, so no check was optimistic.
+     - minor
+     - Sign-off reads constraints/macro_clock_pins.sdc after each mode's constraints. It sets ``set_clock_uncertainty -setup`` of 1.2 ns, ``ring_clk``'s figure, on the same pins, because the constraint check reads a pin's setup figure against every clock's limit. The locked constraints that the flow and the hand-off views read keep the hold figure alone.
+     - sign-off sdc and slack; ``make check-macro-hold`` with its fault case of the pin figure (CI); the early sign-off run in CI
+     - fixed in the sign-off modes of both configurations: 16 of 16 pins carry both figures in each mode at the three corners, the constraint check passes 21 of 21 items, and setup and hold slack are unchanged (run record "Setup figure at the macro clock pins"). The flow's constraints and the flat SDCs of the views (views/release-2.2, views/eco) still give the pins the hold figure alone, which is open

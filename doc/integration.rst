@@ -54,7 +54,7 @@ Each file in build/handoff/ begins with a comment line that names the make targe
 
 Each Liberty model is written with one corner loaded, and from constraints without driving cells, so that the chip's own input drivers are not counted twice. The macros have typical timing views only, so the timing figures that involve them are estimates (Foreshore-PXE specification, section Derates). The models' port arcs carry no derates, so the chip applies its own once. They model ``func`` only. The LEF abstract obstructs met1 to met5 over the whole block, with the supply pins on met5.
 
-The SDC of each mode is plain SDC that a timer reads alone with the hand-off netlist, without procedures or variables. scripts/flat_sdc.tcl writes it from the project's constraints, which it reads in a timing session with the routed netlist and the parasitics of all three corners. Every command is written with its values, in the order of the constraint files, and the comments that give the reason for each exception and case analysis are kept. The clocks are propagated. Each port delay keeps its budget as a number and counts from the clock pin of one port register, given by ``-reference_pin``. That register is the one nearest the mean clock arrival at all three corners, so a timer adds its clock arrival at the corner being timed, as sign-off does. The SRAM derates take the factors that bound every corner, since the file serves all three, and so the sixteen macro clock pins take the hold uncertainty of ff, 75.5 ps. ``clk``'s setup uncertainty is also given from ``clk`` to ``clk``, so that it holds at those pins, where a pin's figure replaces the clock's.
+The SDC of each mode is plain SDC that a timer reads alone with the hand-off netlist, without procedures or variables. scripts/flat_sdc.tcl writes it from the project's constraints, which it reads in a timing session with the routed netlist and the parasitics of all three corners. Every command is written with its values, in the order of the constraint files, and the comments that give the reason for each exception and case analysis are kept. The clocks are propagated. Each port delay keeps its budget as a number and counts from the clock pin of one port register, given by ``-reference_pin``. That register is the one nearest the mean clock arrival at all three corners, so a timer adds its clock arrival at the corner being timed, as sign-off does. The SRAM derates take the factors that bound every corner, since the file serves all three, and so the sixteen macro clock pins take the hold uncertainty of ff, 75.5 ps. ``clk``'s setup uncertainty is also given from ``clk`` to ``clk``, so that it holds at those pins, where a pin's figure replaces the clock's. The file gives those pins no setup figure of their own, while sign-off also reads a setup figure of 1.2 ns on them (Foreshore-PXE specification, section Derates). A timer that applies a clock-to-clock figure ahead of a pin's, as sign-off's does, gives every path into the macros the same uncertainty with either set, but a check that asks for both figures on a pin reports the sixteen macro clock pins in this file.
 
 ``make handoff-check`` reads each hand-off file in a session of its own and fails on a missing file, a read error or any of these mismatches:
 

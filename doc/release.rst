@@ -7,6 +7,8 @@ The locked limits after release 2.3 measure the power over the workload's stream
 
 After release 2.3 the head also changes release 2.2's layout in metal alone, so that a FETCH decided in the ring cycle after a core reset begins returns the word that the core read (design review Y1, run record "Read word through a core reset"). The reset pins of the 32 response registers are tied high from the open tie outputs of spare islands 27 and 34, and 11 nets are rerouted, with no cell added, removed, moved or resized. The RTL and bench changes are patches in eco/, and signoff/pxe100_eco.toml signs the change off with the same limits, a frozen table and goals of no cell changed. ``make -k eco-signoff SIGNOFF_FLAGS=--record`` on the sources of 84df508 ended SIGNOFF OPEN with 30 checks passed and the power goal open at 81.25 mW, as on the frozen layout, so the change is no release either. A clean ``make -k signoff`` from a fresh clone of 5d451a5 ended SIGNOFF OPEN for both configurations. Its views are committed under views/eco, and ``make eco-handoff eco-handoff-check eco-handoff-check-fault`` builds and checks its hand-off.
 
+Both sign-off configurations also read constraints/macro_clock_pins.sdc after each mode's constraints. It gives the sixteen macro clock pins ``ring_clk``'s 1.2 ns setup figure beside their hold margin, so that each pin's ``set_clock_uncertainty`` gives both ``-setup`` and ``-hold``, as the kit's rule asks (design review Z1). Paths into the macros keep ``clk``'s 0.38 ns from the ``clk``-to-``clk`` figure, so no slack moves. The locked constraints of the flow and of the views keep the hold figure alone, so the hand-off SDCs do too (run record "Setup figure at the macro clock pins").
+
 .. list-table::
    :header-rows: 1
 

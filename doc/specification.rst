@@ -497,7 +497,7 @@ The hold times are handled as clock uncertainty instead. Every hold time of the 
      - 0.056 x (1 - 0.544) = 25.5 ps
      - 50 + 25.5 = 75.5 ps
 
-The sum with the clock's 50 ps is set by ``set_clock_uncertainty -hold`` on every connected clock pin of the eight macros (``clk0`` and ``clk1``, sixteen pins, all on ``clk``), which the constraints find by query. A session without a sign-off corner takes the ff figure. This form is used because the sign-off command's constraint check takes any early check factor below 1 as easing the check, which holds only for positive hold times, while the uncertainty is read for what it is. A figure set on a pin replaces the clock's there for both checks, so setup paths into the macros would take no uncertainty at all. The setup figure cannot go on the pins as well, since the constraint check reads a pin's setup figure against the limit of every clock, ``ring_clk``'s 1.2 ns too. Instead ``clk``'s 0.38 ns is restated from ``clk`` to ``clk`` (``set_clock_uncertainty -setup -from clk -to clk``), which the timer applies ahead of a pin's figure. No path from ``ring_clk`` or from a port reaches a macro input. ``make check-macro-hold`` times every macro input of the synthesized netlist in both modes at the three corners, and fails unless each macro clock pin takes at least the margin above on hold and 0.38 ns on setup. Its fault cases use a view whose hold time is -0.2 ns and constraints without the ``clk``-to-``clk`` line. Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by these margins. Every figure that rests on these factors is an estimate.
+The sum with the clock's 50 ps is set by ``set_clock_uncertainty -hold`` on every connected clock pin of the eight macros (``clk0`` and ``clk1``, sixteen pins, all on ``clk``), which the constraints find by query. A session without a sign-off corner takes the ff figure. This form is used because the sign-off command's constraint check takes any early check factor below 1 as easing the check, which holds only for positive hold times, while the uncertainty is read for what it is. A figure set on a pin replaces the clock's there for both checks, so a pin that is given a hold figure must be given a setup figure as well. ``clk``'s 0.38 ns is restated from ``clk`` to ``clk`` (``set_clock_uncertainty -setup -from clk -to clk``), which the timer applies ahead of a pin's figure, so every setup path into the macros takes 0.38 ns. No path from ``ring_clk`` or from a port reaches a macro input. The sign-off configuration reads constraints/macro_clock_pins.sdc after each mode's constraints, and it sets ``set_clock_uncertainty -setup`` of 1.2 ns on the same sixteen pins. That is ``ring_clk``'s figure, the larger of the two, because the constraint check reads a pin's setup figure against the limit of every clock. The timer applies it to no path, since only ``clk`` reaches the pins. The flow and the hand-off views read the locked mode files alone, so their constraints give these pins the hold figure alone. ``make check-macro-hold`` times every macro input of the synthesized netlist in both modes at the three corners, reading the same files as sign-off, and fails unless each macro clock pin carries both a setup and a hold figure and takes at least the margin above on hold and 0.38 ns on setup. Its fault cases use a view whose hold time is -0.2 ns, constraints that lack both the ``clk``-to-``clk`` line and the pin setup figure, and constraints that lack only the pin setup figure. Releases 1.0 to 1.2 left the hold times at their typical figures, which kept their hold checks at the macro pins optimistic by these margins. Every figure that rests on these factors is an estimate.
 
 Resets
 ------

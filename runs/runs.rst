@@ -312,3 +312,12 @@ Each run that decided something has a record beside this table. Figures come fro
      - 0
      - 0 (deck)
      - 373,602
+   * - :doc:`026-macro-clock-pin-setup`
+     - ecb6aa2
+     - clean ``make -k signoff``, a setup figure of 1.2 ns on the sixteen macro clock pins beside their hold margin in the sign-off modes; SIGNOFF OPEN for pxe100 with 30 checks passed and for pxe100-eco with 31, both open on the power goal alone; both routed DEFs byte for byte as at f63ad97
+     - +0.773
+     - 0
+     - 0.121
+     - 0
+     - 0 (deck)
+     - 373,602
